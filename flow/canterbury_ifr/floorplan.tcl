@@ -1,0 +1,176 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/scripts/macros.tcl
+
+# Die and rows
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $tracks_script
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Partitions
+# The banks stand in the four corners, mirrored so that their ports face the
+# middle of the die and their request pins the channel between the north and
+# south banks. The directory stands at the north edge between the north banks,
+# its core ports facing north, and the top's own logic fills the region south
+# of it between the south banks.
+set macro_halo 1.0
+set banks [macros_of ifr_bank]
+set directory [macros_of ifr_dir]
+if {[llength $banks] != 4 || [llength $directory] != 1} {
+    error "floorplan: expected 4 banks and 1 directory, found [llength $banks] and [llength $directory]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set dir_master [[lindex $directory 0] getMaster]
+set dir_width [expr {double([$dir_master getWidth]) / $dbu}]
+set dir_height [expr {double([$dir_master getHeight]) / $dbu}]
+
+set corners [list \
+    [list 0 0 R0] \
+    [list [expr {$die_width - $bank_width}] 0 MY] \
+    [list 0 [expr {$die_height - $bank_height}] MX] \
+    [list [expr {$die_width - $bank_width}] [expr {$die_height - $bank_height}] R180]]
+foreach bank $banks corner $corners {
+    lassign $corner x y orient
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
+}
+set dir_x [expr {$bank_width + $side_channel}]
+set dir_y [expr {$die_height - $dir_height}]
+place_macro -macro_name [[lindex $directory 0] getName] -location [list $dir_x $dir_y] -orientation R0
+
+# Keep-out of the thermal sensor and droop detector
+# No cells, and no wires below M7. The rows across it are cut, so that no tap
+# cell or supply rail lands inside.
+lassign $keepout keep_left keep_bottom keep_right keep_top
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    create_obstruction -region $keepout -layer $layer
+}
+set low [expr {round($keep_left * $dbu)}]
+set high [expr {round($keep_right * $dbu)}]
+set bottom [expr {round($keep_bottom * $dbu)}]
+set top [expr {round($keep_top * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $low || [$box xMin] >= $high} {
+        continue
+    }
+    set row_site [$row getSite]
+    set site_step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [$box yMin]
+    set left_sites [expr {($low - [$box xMin]) / $site_step}]
+    set right_start [expr {[$box xMin] + (($high - [$box xMin] + $site_step - 1) / $site_step) * $site_step}]
+    set right_sites [expr {([$box xMax] - $right_start) / $site_step}]
+    set row_left [$box xMin]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $row_left $origin_y $orient HORIZONTAL $left_sites $site_step
+    }
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $right_start $origin_y $orient HORIZONTAL $right_sites $site_step
+    }
+    incr cut
+}
+puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
+
+# Ring port registers
+# The input and output registers of both rings are fenced into the ends of
+# the channel between the north and south banks, the only rows near the side
+# edges. Left free, the placer spread each 640-bit register over 260 um
+# between its pins and the buffer entries, and the 330 ps port budgets failed
+# by up to 170 ps. The placement stage releases the fences after global
+# placement, so that repair and legalization can put buffers beside the
+# registers. The ack registers stay free, since the ack slot feeds the merge
+# logic beside the trackers in the same cycle, and the credit return
+# registers stay free, since 450 ps of credit logic feeds them.
+set fence_length 150.0
+set fence_bottom $bank_height
+set fence_top [expr {$die_height - $bank_height}]
+set fences [list \
+    west [list 0 $fence_bottom $fence_length $fence_top] {
+        u_ring_east.u_input_register.* u_ring_east.input_valid*
+        u_ring_west.u_output_register.* u_ring_west.out_valid* u_ring_west.credit_at_edge*
+    } \
+    east [list [expr {$die_width - $fence_length}] $fence_bottom $die_width $fence_top] {
+        u_ring_west.u_input_register.* u_ring_west.input_valid*
+        u_ring_east.u_output_register.* u_ring_east.out_valid* u_ring_east.credit_at_edge*
+    }]
+foreach {side box patterns} $fences {
+    set region [odb::dbRegion_create $block ring_$side]
+    $region setRegionType EXCLUSIVE
+    lassign $box left bottom right top
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region ring_$side]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+
+    # Take along the inverters that turn a register's QN into its port's value
+    foreach inst [$group getInsts] {
+        set output [$inst findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach term [[$output getNet] getITerms] {
+            set load [$term getInst]
+            if {[string match INV* [[$load getMaster] getName]] && [$load getGroup] eq "NULL"} {
+                $group addInst $load
+                incr members
+            }
+        }
+    }
+    puts [format "floorplan: %d port registers fenced at the %s end of the middle channel" $members $side]
+}
+
+# Pins
+# Each side edge takes one ring direction in and the other out, and the ack
+# ring likewise, on M6 over the banks. The pins gather within 130 um of the
+# channel between the north and south banks, the only place near a side edge
+# where the top can hold a register. Eastbound traffic lies south of the
+# channel on both edges and westbound north of it, so a pass-through bus
+# crosses the die in a straight line.
+set west_south [ports_in_order {ring_e_in_valid ring_e_in_flit ring_e_in_credit ack_e_in_valid ack_e_in_slot}]
+set west_north [ports_in_order {ack_w_out_valid ack_w_out_slot ring_w_out_credit ring_w_out_valid ring_w_out_flit}]
+set east_south [ports_in_order {ring_e_out_valid ring_e_out_flit ring_e_out_credit ack_e_out_valid ack_e_out_slot}]
+set east_north [ports_in_order {ack_w_in_valid ack_w_in_slot ring_w_in_credit ring_w_in_valid ring_w_in_flit}]
+set half [expr {$die_height / 2}]
+set reach 130.0
+place_edge_pins $west_south west M6 [expr {$half - $reach}] [expr {$half - 0.5}]
+place_edge_pins $west_north west M6 [expr {$half + 0.5}] [expr {$half + $reach}]
+place_edge_pins $east_south east M6 [expr {$half - $reach}] [expr {$half - 0.5}]
+place_edge_pins $east_north east M6 [expr {$half + 0.5}] [expr {$half + $reach}]
+
+# Core ports run on M7 over the directory, core by core as its own pins lie.
+set core_ports {}
+for {set core 0} {$core < 4} {incr core} {
+    lappend core_ports {*}[ports_in_order [list core${core}_valid core${core}_ready core${core}_payload]]
+}
+place_edge_pins $core_ports north M7 [expr {$dir_x + 1.0}] [expr {$dir_x + $dir_width - 1.0}]
+
+# APB, scan, clocks, resets and the stop number sit on the south edge of the
+# top's region, between the south banks.
+set south_ports [ports_in_order {
+    apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
+    pclk preset_n clk rst_n stop_id test_mode scan_en scan_in scan_out
+}]
+place_edge_pins $south_ports south M5 [expr {$dir_x + 1.0}] [expr {$dir_x + $dir_width - 1.0}]
+check_pins
+
+
+# Tap cells
+set tap_distance 25

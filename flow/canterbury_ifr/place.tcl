@@ -1,0 +1,3 @@
+# Top placement settings
+
+set place_density 0.65

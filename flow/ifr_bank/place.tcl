@@ -1,0 +1,3 @@
+# Bank placement settings
+
+set place_density 0.65

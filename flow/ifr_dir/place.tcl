@@ -1,0 +1,3 @@
+# Directory placement settings
+
+set place_density 0.65
