@@ -100,6 +100,12 @@ foreach {domain mean} [list clk $clk_mean pclk $pclk_mean] {
     }
 }
 
+# Scan paths in the functional mode
+# scan_en is held at 0 here, so a scan flop never selects its scan input, and scan_out has no reader outside shift.
+# Both are timed in the shift mode. Setup is cut alone, so that every scan port keeps its hold check.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Reset pins
 # rst_n and preset_n are asynchronous and reach only the first stage of their synchronizers while test_mode is 0.
 # Bound them to one clk period, the longest bound that the specification allows, and drop hold, which has no meaning for them.

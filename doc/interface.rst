@@ -297,7 +297,8 @@ its entry when it leaves that one). At most one credit is returned per cycle
 on each input.
 
 After ``rst_n`` every sender's count is zero. The block waits 16 cycles after
-its own reset ends and then returns 8 credits, one per cycle. The 16 cycles
+its own reset ends and then returns 8 credits, one per cycle. The first
+credit is on the pins 20 cycles after ``rst_n`` rises. The 16 cycles
 cover the largest reset release skew between stops that the block allows
 (4 cycles) plus the credit link delay (2 cycles) with margin, so a credit
 never reaches a sender that is still in reset.
@@ -532,8 +533,10 @@ The APB port follows AMBA APB with ``PREADY`` and ``PSLVERR``. Addresses are
 byte addresses, and each register is 32 bits. Registers marked ``pclk`` reply
 with no wait state. Registers marked ``clk`` are read across the clock
 domains and reply after a handshake of a few ``pclk`` cycles. Unmapped
-addresses reply at once with ``PSLVERR`` at 1 and read data 0. Writes to
-read-only registers are ignored without an error.
+addresses reply at once with ``PSLVERR`` at 1 and read data 0. An address
+with bits 1:0 or 11:8 not zero is unmapped. Writes to read-only registers
+are ignored without an error. ``apb_prdata`` is zero except in the cycle
+that completes a read. A write takes effect on the edge that completes it.
 
 .. list-table::
    :header-rows: 1
@@ -642,6 +645,13 @@ of the chosen kind in the chosen unit that a flit causes flips the chosen bits
 in the stored word, and the arm bit then clears by itself. ``DOUBLE`` at 0
 flips the first bit alone, at 1 both bits (give two different bits).
 
+The arm bit (and ``STATUS[1]``) reads 1 until the injection has been applied
+and the hand-back across the clock domains is idle again. Writes to
+``INJ_CTRL`` and ``INJ_BITS`` while it reads 1 are ignored without an error,
+and an arm written after it reads 0 is always taken. Units 5 to 7 inject
+nothing, and their arm bit clears by itself. A bit number beyond the word
+flips nothing, and the injection still counts as applied.
+
 .. list-table::
    :header-rows: 1
 
@@ -666,7 +676,11 @@ Debug read
 ~~~~~~~~~~
 
 ``DBG_LO``, ``DBG_HI`` and ``DBG_STATUS`` read one word of a bank's data, as
-``DBG_ADDR`` names it, through the bank's own read and correct path. Each
+``DBG_ADDR`` names it, through the bank's own read and correct path. A word
+with an uncorrectable error is returned as it is stored, with
+``DBG_STATUS[2]`` set. ``DBG_STATUS[0]`` is the stored valid bit of the way.
+A debug read waits for a cycle in which no flit is issued to its bank, so a
+full-rate stream to that bank delays it until the stream pauses. Each
 read of the three registers makes its own bank access. The access is not
 ordered against flits, so read while no flit is in flight for an exact
 result. A debug read changes no state and counts no error.
@@ -676,14 +690,21 @@ While the clk domain is in reset
 
 Reads of ``clk`` registers reply at once with read data 0 and ``PSLVERR``
 at 1 while ``STATUS[0]`` is 1, and a read that was waiting when the reset
-came ends the same way. Registers of ``pclk`` work as usual.
+came ends the same way. Registers of ``pclk`` work as usual. ``STATUS[0]``
+stays 1 for 128 ``clk`` cycles after the ``clk`` domain leaves reset, so
+that even a reset of four cycles is seen on ``pclk``. The arm bit of
+``INJ_CTRL`` clears while ``STATUS[0]`` is 1.
 
 While the pclk domain is in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``apb_pready`` is held at 0, so no transfer completes. A transfer started
 in the first cycle after ``preset_n`` rises completes once the synchronized
-reset has ended, two ``pclk`` cycles later.
+reset has ended, two ``pclk`` cycles later. ``STATUS[0]`` restarts at 1 with
+the ``pclk`` domain and shows the ``clk`` domain's state two ``pclk`` cycles
+later, so a read of a ``clk`` register in those two cycles replies with
+``PSLVERR``. A ``preset_n`` withdraws a pending arm, although an injection
+already handed to the ``clk`` domain in that cycle may still take place.
 
 Reset of one domain alone
 -------------------------

@@ -231,7 +231,25 @@ Bank pipeline
   the live-copy table then names that copy for the set.
 
 Valid bits (512), replacement bits (256) and the live-copy table (256) are
-flops. A data write holds the eight data words with their check bits for one
+flops, and the live-copy table resets to copy 0. A tag write goes to the copy
+that is not live for the set of the flit at the head of the queue, whether or
+not that flit issues in the cycle, so the choice never depends on the hold
+decision. If both ways hit, way 0 is taken. When a write drained from the
+write queue and a completion without a write meet in one cycle, the
+completion takes ``done_valid`` and the drain waits one cycle. Error events
+leave on edge 10 even when the write is queued.
+
+Each word is protected by a Hsiao (72,64) code: the check columns are the 56
+weight-3 columns in order, then the eight rotations of ``0x1f``. The check
+byte of word ``w`` is bits ``8w+7:8w`` of the way's check macro row, and
+injection bits 64 to 71 are its check bits 0 to 7. The tag parity bit is the
+XOR of tag bits 29:0, and bit 31 is written 0 and never checked. The
+injection fields are registered one cycle after ``inj_arm`` rises.
+
+``LANES`` is 8, one lane per word. The lanes are generated over ``LANES``,
+but a value of 4, which would process a line in two beats, is not built,
+because eight lanes already come nearest the planned cell count (see the run
+records). A data write holds the eight data words with their check bits for one
 way, so it goes to that way's four data macros and its check macro.
 
 Directory partition ports
@@ -368,6 +386,19 @@ Top units
        injection hand-off
    * - ``ifr_reset``
      - Reset synchronizers and the reset pipeline to the partitions
+
+Partition credits are counted from zero after reset and are accepted in
+the cycle in which they arrive, because a half that waited one more cycle
+for each credit would take only 0.8 flits per cycle. A partition therefore
+drives ``in_credit`` from a register loaded on the edge on which the entry
+leaves its queue. The downstream ring credit is registered twice after the
+far-edge pin, and the second register feeds the send decision. Buffer and
+tracker entries are allocated lowest index first. A unicast frees its
+tracker entry on edge 11, a broadcast on the edge of its ack merge. After
+reset the round-robin pointer favours the eastbound head. ``dbg_grant`` is a
+registered pulse in the cycle in which the debug read sits in the issue
+register, and the register file drops ``dbg_req`` on the edge on which it
+samples it.
 
 The arrival stamps of the plan are kept as a relative-age matrix: for every
 pair of an eastbound and a westbound buffer entry one bit says which is

@@ -1,0 +1,42 @@
+# Continuous integration and sign-off runs
+
+SIGNOFF_LEVELS := ifr_bank ifr_dir canterbury_ifr
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-lock ci-function ci-flow ci-early ci-targets
+
+# Run every check that CI holds the design to
+ci: ci-lock ci-function ci-flow ci-early ci-targets
+	@echo "ci: all checks passed"
+
+# Compare the locked limits with the project's copies
+ci-lock:
+	@echo "ci: lock"
+	signoff lock
+
+# Run the bench and the mutants at every level, each in its own folder
+ci-function: ci-lock
+	@for level in $(SIGNOFF_LEVELS); do \
+	    echo "ci: function $$level"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
+	done
+
+# Build every level through placement, with its pictures and abstracts
+ci-flow:
+	@echo "ci: flow"
+	$(MAKE) -j2 place abstract images
+
+# Hold each placed layout to the constraints' limits before routing
+ci-early: ci-flow
+	@for level in $(SIGNOFF_LEVELS); do \
+	    echo "ci: early $$level"; \
+	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
+	done
+
+# Hold each placed layout to the floorplan and scan targets, and see the check fail on its bad cases
+ci-targets: ci-flow
+	@echo "ci: targets"
+	tests/cases/check_targets/run.sh
+	@for level in $(SIGNOFF_LEVELS); do \
+	    python3 scripts/check_targets.py $$level $(BUILD)/$$level/3_place.def || exit 1; \
+	done

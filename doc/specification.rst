@@ -1,0 +1,100 @@
+canterbury-ifr specification
+============================
+
+canterbury-ifr is the multicast invalidate-and-fill receiver of one ring stop
+in a 128-core server processor. The processor has 32 stops of four cores
+each on a bidirectional coherence ring. Each ring direction carries one
+640-bit flit per cycle under credits, and each direction of the ack ring
+one 64-bit slot per cycle. For every broadcast fill, update or invalidate
+that reaches the stop, the block orders it against the lines in flight,
+steers it through a 2x4 crossbar to one of four data banks, looks the line
+up in a sharer directory, sends invalidates to the local cores, and sets the
+stop's bit in the broadcast's ack. Flits for later stops pass through in 4
+cycles.
+
+The block is built in ASAP7 at 1.5 GHz as a top level, ``canterbury_ifr``,
+with four copies of the bank partition ``ifr_bank`` and one directory
+partition ``ifr_dir``. It holds 64 SRAM macros.
+
+* The port-level behaviour, the formats, the protocols and the register map
+  are given in the interface page. It is the page to verify from.
+* The units, the partition ports and the cycle timing are given in the
+  microarchitecture page.
+* The timing constraints and the port budgets of the partitions are given in
+  the constraints page.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk``
+     - 666 ps at SS (0.63 V, 100 C) with 5% OCV, hold also at FF;
+       uncertainty 20 ps setup, 8 ps hold
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - Port budgets
+     - ring and ack 330 ps, core 270 ps, APB 4 ns
+   * - Throughput
+     - two flits per cycle when they fall in different banks and
+       directory halves
+   * - Latency
+     - at most 14 cycles from ring input pins to ack output pins,
+       uncontended, for every bank
+   * - Vt mix
+     - SLVT at most 35% of cells at every level
+   * - Utilization
+     - 63% at start in both partitions; top channels at most 12 um
+   * - Layers
+     - partitions M1 to M5, top M1 to M7, M8 and M9 power
+   * - Static IR drop
+     - 3% per rail in total: 2% for the top and 1% for each partition,
+       with 3.0 mW for each 256x128 macro and 1.8 mW for each 256x64 macro
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Macros
+     - Organisation
+   * - Bank data
+     - 8 ``fakeram_256x128`` per bank
+     - 256 sets x 2 ways x 512 bits; way ``w`` in macros ``4w`` to ``4w+3``
+   * - Bank check bits
+     - 2 ``fakeram_256x64`` per bank
+     - 8 fields of 8 bits per line, one macro per way
+   * - Bank tags
+     - 2 ``fakeram_256x64`` per bank
+     - two copies of one row per set holding both ways' 32-bit entries
+   * - Directory
+     - 16 ``fakeram_256x128``
+     - two halves of 8 macros, two 64-bit entries per macro row
+
+Every macro is single-ported. The tag array is made to act as one read and
+one write port per cycle by keeping two copies and a 256-bit live-copy table
+in flops: a lookup reads the live copy, and a write goes to the copy that is
+not read in that cycle, which then becomes the live copy of its set.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything except the APB registers, which run on ``pclk``.
+The two domains meet only in the register block, through two-stage
+synchronizers and a four-phase request and acknowledge handshake whose data
+is held stable while it is sampled. ``rst_n`` and ``preset_n`` are each
+synchronized in the top and applied synchronously, because the kit's scan
+flops have no asynchronous reset. Each partition gets its own reset from a
+two-register pipeline after the synchronizer, and leaves reset two cycles
+after the top.
+
+In ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``test_mode``
+are 1, and every flop shifts on its chain. Clock gates take ``scan_en`` on
+their test enable.
