@@ -489,11 +489,16 @@ depends on flits to other sets.
 
 A flit sends at most one invalidate to each core. An entry with a single-bit
 error is corrected, written back and counted once for each access in the
-directory correctable counter. This costs the half one extra cycle. If any of
+directory correctable counter. This costs the half one extra cycle, and one
+more when the flit itself writes nothing, because the write-back then takes
+a read slot. A hitting invalidate writes its entry back with the tag, the
+valid bit at 0 and no sharers. If a flit matches more than one way, the
+invalidates go to the union of their sharers and the lowest matching way is
+the one written. If any of
 the 16 entries read holds an uncorrectable error, the half sends the
 invalidate-all code to every core in place of the flit's own invalidates,
-clears every such entry (valid bit 0), treats those ways as invalid for the
-flit, and the uncorrectable counter rises by one.
+clears every such entry (written back as all zeros), treats those ways as
+invalid for the flit, and the uncorrectable counter rises by one.
 
 After ``rst_n`` the directory clears all 512 sets, which takes 256 cycles,
 then sends one invalidate-all on each core port. It accepts no flit until all
@@ -522,9 +527,11 @@ the invalidate.
 
 A core must accept invalidates without waiting on ring traffic or on acks.
 If a core's enable bit in ``CTRL`` is 0, its port shows no valid and its
-invalidates are dropped as if accepted. Each core's invalidates from one
+invalidates are dropped as if accepted. A change of an enable bit reaches the
+port three ``clk`` cycles after the synchronized value changes. Each core's invalidates from one
 directory half leave in that half's processing order. Invalidates from the
-two halves interleave in any order.
+two halves interleave in any order. When both halves push to one core in the
+same cycle, half 0's invalidate goes first.
 
 APB registers
 -------------
@@ -665,7 +672,8 @@ flips nothing, and the injection still counts as applied.
      - The next tag write (a fill that installs)
      - 0 to 29 tag, 30 parity, 31 spare, of the installed way's entry
    * - directory
-     - The next entry write caused by a flit
+     - The next entry write of a flit's own entry (a write-back that only
+       corrects an error takes none)
      - 0 to 30 tag, 31 valid, 32 to 35 sharers, 36 to 42 check bits, of
        the written entry
 

@@ -350,8 +350,30 @@ Directory pipeline (each half)
   queue keeps flits whose invalidates are still waiting; completions leave
   it in order.
 
-Each core has a 4-entry queue fed by both halves. Core ``c``'s port shows
-the head of its queue.
+Each core has a 4-entry queue fed by both halves: a port register, which
+drives ``coreN_valid`` and ``coreN_payload`` straight from a flop, with a
+three-slot ring behind it. Half 0 pushes first when both halves target one
+core in a cycle, so half 1 needs two free slots whenever half 0 has a flit
+in stage 9.
+
+Details of the halves:
+
+* The SRAM output register keeps bits 42:0 of each entry (688 bits), since
+  bits 63:43 are written as zero and never read.
+* Stage 8 also decodes the replacement way one-hot.
+* Stage 9 stalls while any core that shares any valid way of the set has a
+  full queue (all four cores after a correction pass), which keeps the
+  invalidate mask off the pipeline enables. It also stalls while the 8-entry
+  completion queue is full.
+* A read whose data stage 7 cannot take, because stage 9 stalls, is dropped
+  and made again, and a flit read behind it waits in a one-entry retry
+  register. A stage-10 write takes the macros from any read in that cycle.
+* The same-set hold counts every flit of the set in stages 7 and 8, a flit
+  that may write in stage 9 (invalidate, local fill, or any error), and an
+  actual write in stage 10.
+* Entries are protected by a Hsiao (43,36) code. Data bit ``b`` uses the
+  ``b``-th weight-3 column in increasing order, bit 35 uses ``7'h1f``, and
+  the check bits are entry bits 42:36, so a zero entry is a valid codeword.
 
 Top units
 ---------

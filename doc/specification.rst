@@ -98,3 +98,38 @@ after the top.
 In ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``test_mode``
 are 1, and every flop shifts on its chain. Clock gates take ``scan_en`` on
 their test enable.
+
+Protocol models
+---------------
+
+Ordering and coherence are checked by two Murphi models, which ``make model``
+builds and runs outside CI. The message model follows the flits of both ring
+directions through one stop, with their ack slots, the bank, the directory
+and the core invalidates. The pipeline model follows the same rules cycle by
+cycle through the two local queues, one bank with its write queue and
+live-copy table, one directory half and the ack tracker. Both check that no
+flit passes an older one to its line, that the bank and the directory see
+every line's flits in one order, that every core which holds a line is
+recorded and has taken its invalidate before the ack leaves, and that nothing
+deadlocks. What each model leaves out, with its run times and state counts,
+is listed beside the models.
+
+Each of the fourteen broken variants fails on its own counterexample, and
+each trace is a directed case of the testbench. The models settled these
+points, which the interface page states:
+
+* Directory completions leave each half in order. A flit that misses because
+  an earlier install in its half evicted the line would otherwise be
+  acknowledged before the victim's invalidate was accepted.
+* A local update invalidates every sharer, the requesting core included.
+* A ready ack takes its own slot or an empty one. An ack that waits for its
+  own slot alone deadlocks once the slot has passed.
+* Acks match on source and transaction number together.
+* A source may reuse a transaction number once every stop has acknowledged
+  the earlier broadcast, even while the old slot is still on the ring.
+* The directory's same-set hold covers every flit of the set in stages 7 to
+  10, as the bank's does, and stage 9 stalls on a core queue that is full at
+  the start of the cycle.
+* The round-robin pointer moves only when it breaks a tie.
+* Cores must accept invalidates without waiting on ring traffic or acks. A
+  core that waits on an ack before it accepts deadlocks the stop.
