@@ -1,0 +1,42 @@
+rtl/bank/ifr_bank.v
+rtl/bank/ifr_bank_ecc_correct.v
+rtl/bank/ifr_bank_ecc_encode.v
+rtl/bank/ifr_bank_input_queue.v
+rtl/bank/ifr_bank_lane.v
+rtl/bank/ifr_bank_line_state.v
+rtl/bank/ifr_bank_write_queue.v
+rtl/common/ifr_clock_gate.v
+rtl/common/ifr_reset_sync.v
+rtl/common/ifr_sram_256x128.v
+rtl/common/ifr_sram_256x64.v
+rtl/common/ifr_sync.v
+rtl/dir/ifr_dir.v
+rtl/dir/ifr_dir_action.v
+rtl/dir/ifr_dir_completion_queue.v
+rtl/dir/ifr_dir_core_queue.v
+rtl/dir/ifr_dir_ecc_correct.v
+rtl/dir/ifr_dir_ecc_encode.v
+rtl/dir/ifr_dir_flit_queue.v
+rtl/dir/ifr_dir_half.v
+rtl/dir/ifr_dir_init.v
+rtl/dir/ifr_dir_way_check.v
+rtl/top/canterbury_ifr.v
+rtl/top/ifr_ack.v
+rtl/top/ifr_csr.v
+rtl/top/ifr_csr_apb.v
+rtl/top/ifr_csr_core.v
+rtl/top/ifr_csr_counter.v
+rtl/top/ifr_gated_register.v
+rtl/top/ifr_index_queue.v
+rtl/top/ifr_order.v
+rtl/top/ifr_reset.v
+rtl/top/ifr_ring_in.v
+rtl/top/ifr_tracker.v
+rtl/top/ifr_xbar.v
+tb/models/AO22x1_ASAP7_75t_R.v
+tb/models/ICGx1_ASAP7_75t_R.v
+tb/models/INVx1_ASAP7_75t_R.v
+tb/models/fakeram_256x128.v
+tb/models/fakeram_256x64.v
+tb/ifr_ref_pkg.sv
+tb/ifr_tb.sv
