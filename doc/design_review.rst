@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, and again later from the plan and the requirements alone. Each finding
+below has its failing case, its severity, the fix that the design carries
+or the reason for none, and the test or run that covers it. Bench runs are
+runs of ``tb/ifr_tb.sv`` (``tb/run.sh``), named by their plusargs. Model runs
+are those of ``make model`` (``model/ifr_msg.m`` and ``model/ifr_pipe.m``).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Westbound fill A, update A and fill X arrive in cycles 0 to 2. The
+       update waits on A, so the fill of X waits behind it. An eastbound
+       invalidate of X in cycle 4 finds nothing in flight, issues first, and
+       the bank keeps X.
+     - high
+     - A head is held while the other direction's local queue holds an
+       older unissued flit of the same bank set or directory set. Age is a
+       relative-age matrix between the two buffers.
+     - ``+test=directed`` (``directed_o1``, ``directed_o1_stalled``) and
+       ``+test=ordering``, with a debug read of X; model runs ``msg`` and
+       ``pipe``, and their variant without the hold fails
+   * - O2
+     - One ack slot for every stop's ack needs 496 slot-hops per broadcast
+       against 32 offered a cycle, about 0.065 broadcasts a cycle.
+     - high
+     - Acks travel with their flit. Each stop ORs its bit into the slot of
+       its broadcast, matched on source and txn, or sends it in an empty
+       slot.
+     - ``+test=workload`` (2.00 flits per cycle with acks), ``+test=directed``
+       (``directed_late_slot``)
+   * - O3
+     - Two updates to one line held the second for a full round trip, and
+       random traffic fell to about 0.8 flits per cycle per direction.
+     - medium
+     - The top holds only against older unissued flits of the other queue.
+       Each bank and half holds a same-set flit until its own pending write
+       is done.
+     - Model run ``pipe``; ``+test=ordering``
+       (``ordering_update_behind_fill``); bank unit bench, same-set hold of
+       5 edges
+   * - O4
+     - Core 2 gets X by a unicast fill; nothing is installed, and a later
+       invalidate of X misses.
+     - medium
+     - Every fill whose requesting stop is this stop installs, broadcast or
+       unicast.
+     - ``+test=directed`` (``directed_o4``); model run ``msg``, whose variant
+       without the install fails
+   * - O5
+     - An emptied entry stays valid and forces a needless eviction.
+     - low
+     - A hitting invalidate clears the valid bit in the write that clears
+       the sharers.
+     - ``+test=directed`` (``directed_eviction``: fill a set, invalidate,
+       install without eviction)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A reset of ``clk`` alone cleared entries without returning credits,
+       so the upstream count stayed at zero.
+     - high
+     - ``rst_n`` is the ring's reset at every stop. Senders restart at zero
+       and receivers return their whole depth once out of reset.
+     - ``+test=reset_clk``, with an access in the first cycle after the
+       reset
+   * - L2
+     - After a reset the cleared directory misses a line that core 1 still
+       holds, and the remote invalidate is acked.
+     - high
+     - After the clear an invalidate-all goes out on every core port, and no
+       credit is returned until all four are accepted.
+     - ``+test=reset_clk`` (the four invalidate-alls come before any flit is
+       taken)
+   * - L3
+     - An update of word 0 writes back word 5, which holds a double error,
+       under fresh check bits.
+     - high
+     - Such an update writes nothing, clears the line and counts the error.
+       An uncorrectable directory entry is treated as shared by every core.
+     - ``+test=ecc``: single and double errors in data, check bits, tags
+       and directory entries, with the counters read over the APB
+   * - L4
+     - Issue stopped only when the ack queue was full, while nine issued
+       flits still had to complete into it.
+     - medium
+     - An ack tracker entry is reserved at issue.
+     - ``+test=directed`` (``directed_busy_slots``); model run ``pipe``,
+       whose variant without the reservation overflows
+   * - L5
+     - One scan pin pair cannot serve chains kept within one clock domain.
+     - medium
+     - ``scan_in`` and ``scan_out`` are 13-bit buses, one pair for each
+       chain.
+     - Chains stitched and checked by ``make check`` on every placed level.
+       The scan shift simulation and sign-off in ``shift`` are open.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With the SRAM output registered, an update's ack left in cycle 15.
+     - high
+     - Completion is captured in the partition output register on the edge
+       that writes the macros.
+     - ``+test=latency``: 14 cycles for every bank, opcode and direction
+   * - B2
+     - Macros in rows along the outer edges needed 840 um of facing edge.
+     - high
+     - Macros stand in mirrored back-to-back pairs two high, with the logic
+       between the rows that the pins face.
+     - ``make check`` and ``scripts/check_targets.py`` on every placed
+       level; placement records in ``runs/``
+   * - B3
+     - Writing the directory on every hit halved throughput.
+     - medium
+     - A remote fill or update that hits sends invalidates and writes
+       nothing. Only hitting invalidates and local installs write.
+     - ``+test=workload`` (2.00 flits per cycle). A stream of installs is
+       not measured yet.
+   * - B4
+     - No layer carries east-west wires over the keep-out, since M7 runs
+       north-south.
+     - low
+     - Buses go around the keep-out on M2, M4 and M6.
+     - ``scripts/check_targets.py`` (keep-out, layers) on the placed top.
+       The routed top is open.
+   * - B5
+     - The bank estimate left no room outside the lanes.
+     - low
+     - Sizes are counted at synthesis and the plan is corrected to them.
+     - ``runs/cells.txt``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Core 2 holds its ready low while an invalidate of a line it shares
+       is queued. If queueing counts as completion, the ack leaves while
+       core 2 still reads the old line.
+     - high
+     - A half completes a flit only when every core that it targets has
+       accepted the invalidate. An invalidate to an empty queue goes
+       straight to the port register, so the uncontended ack still leaves
+       in cycle 14.
+     - ``+test=directed`` (``directed_ready_hold``); model run ``msg``,
+       whose variant with completion on queueing fails
+   * - S2
+     - Stops 3 and 9 send eastbound broadcasts with txn 5. Matched on txn
+       alone, stop 3's slot collects this stop's bit for stop 9's flit.
+     - high
+     - The slot carries the source stop, and acks match on source and txn.
+     - ``+test=directed`` (``directed_same_txn``); model run ``msg``; the
+       fault ``tests/cases/faults`` that matches on txn alone fails the bench
+   * - S3
+     - A receiver that leaves reset before its upstream sender returns
+       credits that the sender, still in reset, loses.
+     - medium
+     - Each receiver waits 16 cycles after its own reset before its first
+       credit, which covers a release skew of 4 cycles and the link.
+     - ``+test=reset_clk`` (first credit exactly 20 cycles after
+       ``rst_n`` rises); the fault with a 12-cycle wait fails the bench
+   * - S4
+     - A broadcast's own slot passes while the flit waits, and the ack then
+       waits forever for it.
+     - high
+     - A ready ack takes its own slot or an empty one, whichever passes
+       first. The launch gap of 16 cycles is stated as an assumption.
+     - ``+test=directed`` (``directed_late_slot``); model run ``msg``, whose
+       variant with the own slot alone deadlocks
+   * - S5
+     - A local update of a line shared by cores 0 and 1 leaves core 1
+       stale, because no rule covered an update requested by this stop.
+     - medium
+     - A hitting update invalidates every sharer, whichever stop requested
+       it, and writes nothing.
+     - ``+test=directed`` (``directed_local_update``); model run ``msg``
+   * - S6
+     - Four fills and an update to different sets of one bank: the update
+       meets a scheduled write each cycle, and five flits take nine cycles.
+     - medium
+     - Data writes go through a 4-entry write queue that yields to an
+       update's read until it is full. Queued writes take part in the
+       same-set hold.
+     - ``+test=bank_rate`` (6.03 cycles per group); bank unit bench
+       (6 cycles)
+   * - M1
+     - Found by the message model: a flit that misses because an earlier
+       install in its half evicted the line is acked before the victim's
+       invalidate is accepted.
+     - high
+     - Completions leave each directory half in order.
+     - ``+test=directed`` (``directed_completion_order``); model run
+       ``msg``
