@@ -162,6 +162,16 @@ Budgets
      - low
      - Sizes are counted at synthesis and the plan is corrected to them.
      - ``runs/cells.txt``
+   * - B6
+     - Found at the first global route of the bank: the SRAMs obstruct M1
+       to M4, so every horizontal wire that crosses a two-high macro column
+       passes through the 20 um band between its rows, at two to three
+       times the band's capacity.
+     - high
+     - None yet. Six floorplans were tried, the best (the data SRAMs in one
+       south row) still overflows by 11,536 gcell edges. The bank is not
+       routed.
+     - Bank route records and the bank floorplan trials in ``runs/``
 
 Second review
 -------------

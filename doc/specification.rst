@@ -133,3 +133,73 @@ points, which the interface page states:
 * The round-robin pointer moves only when it breaks a tie.
 * Cores must accept invalidates without waiting on ring traffic or acks. A
   core that waits on an ack before it accepts deadlocks the stop.
+
+Floorplan
+---------
+
+The sizes below are derived by ``flow/plan.py`` (``make plan``) from the
+synthesized partitions, at 63% starting utilization of the area that the
+macros leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Macro area (um2)
+     - Notes
+   * - ``ifr_bank``
+     - 171.072 x 187.920
+     - 14,045
+     - three macro columns (way 0 data, check bits and tags, way 1 data),
+       each a mirrored back-to-back pair two macros high, with a 19.9 um
+       logic band between the rows
+   * - ``ifr_dir``
+     - 213.840 x 205.200
+     - 22,472
+     - four columns, two for each half, with a 37.2 um logic band
+   * - ``canterbury_ifr``
+     - 579.960 x 386.640
+     - none of its own
+     - aspect 1.500; banks in the corners, the directory at the north, the
+       top region (213.84 x 169.45 um) south of it
+
+The banks stand in the four corners, mirrored so that their ports face the
+middle channel: bank 0 south-west (R0), bank 1 south-east (MY), bank 2
+north-west (MX) and bank 3 north-east (R180). The channel between the north
+and south banks is 10.8 um, which keeps the top on the row grid, and the
+channels beside the directory are 11.988 um, both within the 12 um limit.
+The keep-out spans 327.976 to 367.976 um in x and 134.656 to 174.656 um in
+y, centred at 60% of the width and 40% of the height. Its upper edge lies
+6.78 um below the directory's lower edge at 181.44 um, so no partition holds
+a hole. The keep-out holds a placement blockage and routing obstructions on
+M1 to M6.
+
+Ring and ack pins stand on M6 within 130 um of the middle channel on the west
+and east edges, eastbound south of the channel and westbound north of it.
+Core pins are on M7 over the directory, and the APB, scan, clock, reset and
+``stop_id`` pins on M5 along the south edge. The ring port registers are
+fenced into the ends of the middle channel during global placement.
+
+Partitions route on M1 to M5, with their supply straps on M5 (0.12 um wide at
+a 5.376 um pitch) as their supply pins. The top routes signals on M1 to M7,
+and its grid runs on M5, M6 (0.288 um at 10.8 um), M7 (0.544 um at 10.8 um),
+and M8 and M9 (1.6 um straps in pairs under 16 um bump pads). The bumps stand
+on a 40 um pitch for each supply, VSS offset by 20 um from VDD, and their
+positions are the feed points of the drop analysis.
+
+The east-west pass-through buses (two flit directions of 641 bits and two ack
+directions of 65 bits, 1,412 wires) run on M6 over the banks and through the
+middle channel. M6 has 64 nm pitch, so the 188 um tall bank edge offers about
+2,900 M6 tracks on each side, half of them left for the grid and local
+routing; no bus crosses the keep-out, because M7 runs north-south.
+
+Clocking
+--------
+
+Each partition's tree is built to its own insertion delay, which its timing
+views carry, and the top's tree drives each partition's ``clk`` pin early by
+that delay, so that registers on both sides of a boundary are balanced.
+SRAM clock pins are taken off the tree builder's macro tree and each hangs on
+a copy of the nearest register leaf buffer. Hold is repaired at FF with the
+SRAMs' 50 ps hold requirement.
