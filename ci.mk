@@ -21,10 +21,10 @@ ci-function: ci-lock
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
 	done
 
-# Build every level through placement, with its pictures and abstracts
+# Build every level through placement, with its pictures
 ci-flow:
 	@echo "ci: flow"
-	$(MAKE) -j2 place abstract images
+	$(MAKE) -j2 place images
 
 # Hold each placed layout to the constraints' limits before routing
 ci-early: ci-flow
