@@ -30,8 +30,10 @@ module ifr_index_queue (
             head_valid <= 1'b0;
             head_index <= 3'd0;
         end else begin
+            // Write the slot by mask and shift, because an indexed part-select on the left is rewritten by the
+            // sign-off mutant flow into a negative-base select that its simulator reads as zero.
             if (push) begin
-                slots[write_pointer*3 +: 3] <= push_index;
+                slots <= (slots & ~(24'd7 << (write_pointer * 5'd3))) | ({21'd0, push_index} << (write_pointer * 5'd3));
                 write_pointer <= write_pointer + 3'd1;
             end
 
