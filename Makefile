@@ -40,8 +40,13 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scrip
 PDN_SCRIPTS := flow/scripts/pdn.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan.tcl
 ABSTRACT_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/abstract_timing.tcl
+CTS_SCRIPTS := flow/scripts/cts.tcl
+GRT_SCRIPTS := flow/scripts/global_route.tcl
+DRT_SCRIPTS := flow/scripts/detail_route.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl
+FINAL_SCRIPTS := flow/scripts/final.tcl flow/gds.py
 
-.PHONY: all synth plan place abstract images check cells bench model FORCE
+.PHONY: all synth plan place abstract images check cells bench model route flat signoff power-sources FORCE
 all: place
 
 # Layout session: level, stage script, then further variables
@@ -55,12 +60,20 @@ endef
 # Progress lines of the flow scripts, and errors
 PROGRESS := awk '/^[a-z]+: |ERROR|^Error/ { print; fflush() }'
 
-# Partition abstracts that a level reads
-abstract_files = $(foreach p,$(1),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p).$(c).lib))
+# Partition abstracts that a level reads: those of the placed partitions up
+# to the top's placement, and those of the routed ones from its clock tree on
+place_views = $(foreach p,$(1),$(BUILD)/$(p)/abstract/place/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/place/$(p).$(c).lib))
+final_views = $(foreach p,$(1),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(p)/abstract/$(p).$(c).lib))
+VIEW_CORNERS := SS TT FF
+VIEW_STAGE ?= final
+VIEW_DB = $(VIEW_STAGE_$(1)).odb
+VIEW_ROUTED = $(if $(filter final,$(VIEW_STAGE_$(1))),1,0)
+$(foreach p,$(PARTITIONS),$(eval VIEW_STAGE_$(p) ?= $(VIEW_STAGE)))
 
 define level_rules
 B_$(1) := $(BUILD)/$(1)
-ABSTRACTS_$(1) := $$(if $$(filter canterbury_ifr,$(1)),$$(call abstract_files,$(PARTITIONS)))
+ABSTRACTS_$(1) := $$(if $$(filter canterbury_ifr,$(1)),$$(call place_views,$(PARTITIONS)))
+VIEWS_$(1) := $$(if $$(filter canterbury_ifr,$(1)),$$(call final_views,$(PARTITIONS)))
 
 # Synthesis
 $$(B_$(1))/synth.sha: FORCE
@@ -81,7 +94,7 @@ $$(B_$(1))/1_floorplan.sha: $$(B_$(1))/synth.v $(BUILD)/plan/plan.done $$(ABSTRA
 
 $$(B_$(1))/1_floorplan.odb: $$(B_$(1))/1_floorplan.sha
 	@echo "floorplan: $(1)"
-	$$(call pnr,$(1),floorplan,NETLIST=$$(B_$(1))/synth.v PLAN=$(BUILD)/plan/$(1).tcl)
+	$$(call pnr,$(1),floorplan,VIEWS=place NETLIST=$$(B_$(1))/synth.v PLAN=$(BUILD)/plan/$(1).tcl)
 
 # Power grid
 $$(B_$(1))/2_pdn.sha: $$(B_$(1))/1_floorplan.odb FORCE
@@ -89,7 +102,7 @@ $$(B_$(1))/2_pdn.sha: $$(B_$(1))/1_floorplan.odb FORCE
 
 $$(B_$(1))/2_pdn.odb: $$(B_$(1))/2_pdn.sha
 	@echo "pdn: $(1)"
-	$$(call pnr,$(1),pdn,IN_DB=$$(B_$(1))/1_floorplan.odb)
+	$$(call pnr,$(1),pdn,VIEWS=place IN_DB=$$(B_$(1))/1_floorplan.odb)
 
 # Placement, with the scan stitch
 $$(B_$(1))/3_place.sha: $$(B_$(1))/2_pdn.odb FORCE
@@ -97,18 +110,64 @@ $$(B_$(1))/3_place.sha: $$(B_$(1))/2_pdn.odb FORCE
 
 $$(B_$(1))/3_place.odb: $$(B_$(1))/3_place.sha
 	@echo "place: $(1)"
-	$$(call pnr,$(1),place,IN_DB=$$(B_$(1))/2_pdn.odb SDC=$$(SDC_$(1)))
+	$$(call pnr,$(1),place,VIEWS=place IN_DB=$$(B_$(1))/2_pdn.odb SDC=$$(SDC_$(1)))
 	@grep -E '^(tns|wns|worst slack|Design area)' $$(B_$(1))/logs/place.log
 
 # Picture of the placement
 $$(B_$(1))/3_place.png: $$(B_$(1))/3_place.odb
-	LEVEL=$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow DEF=$$(B_$(1))/3_place.def IMAGE=$$@ RESOLUTION=0.2 \
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow VIEWS=place DEF=$$(B_$(1))/3_place.def IMAGE=$$@ RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/image.tcl > $$(B_$(1))/logs/image.log 2>&1
+
+# Clock tree, with hold repaired at both corners
+$$(B_$(1))/4_cts.sha: $$(B_$(1))/3_place.odb $$(VIEWS_$(1)) FORCE
+	@flow/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$(SDC_$(1)) $(FLOW_COMMON) $(CTS_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl
+
+$$(B_$(1))/4_cts.odb: $$(B_$(1))/4_cts.sha
+	@echo "cts: $(1)"
+	$$(call pnr,$(1),cts,IN_DB=$$(B_$(1))/3_place.odb SDC=$$(SDC_$(1)) CORNERS="SS FF")
+
+# Global route, with repair on its parasitics
+$$(B_$(1))/5_1_grt.sha: $$(B_$(1))/4_cts.odb FORCE
+	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(GRT_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+
+$$(B_$(1))/5_1_grt.odb: $$(B_$(1))/5_1_grt.sha
+	@echo "grt: $(1)"
+	$$(call pnr,$(1),global_route,IN_DB=$$(B_$(1))/4_cts.odb SDC=$$(SDC_$(1)) CORNERS="SS FF")
+
+# Detailed route
+$$(B_$(1))/5_2_route.sha: $$(B_$(1))/5_1_grt.odb FORCE
+	@flow/stamp.sh $$@ $$< $(FLOW_COMMON) $(DRT_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+
+$$(B_$(1))/5_2_route.odb: $$(B_$(1))/5_2_route.sha
+	@echo "drt: $(1)"
+	$$(call pnr,$(1),detail_route,IN_DB=$$(B_$(1))/5_1_grt.odb)
+
+# ECO on the routed database: the last setup and hold misses on extracted wires
+$$(B_$(1))/6_eco.sha: $$(B_$(1))/5_2_route.odb FORCE
+	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+
+$$(B_$(1))/6_eco.odb: $$(B_$(1))/6_eco.sha
+	@echo "eco: $(1)"
+	$$(call pnr,$(1),eco,IN_DB=$$(B_$(1))/5_2_route.odb SDC=$$(SDC_$(1)) CORNERS="SS FF")
+
+# Fillers, the final views and the GDS merge
+$$(B_$(1))/final.sha: $$(B_$(1))/6_eco.odb $$(foreach p,$$(if $$(filter canterbury_ifr,$(1)),$(PARTITIONS)),$(BUILD)/$$(p)/final.gds) FORCE
+	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^) $(FLOW_COMMON) $(FINAL_SCRIPTS) flow/$(1)/setup.tcl
+
+$$(B_$(1))/final.odb: $$(B_$(1))/final.sha
+	@echo "final: $(1)"
+	$$(call pnr,$(1),final,IN_DB=$$(B_$(1))/6_eco.odb)
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow $(PYTHON_EXE) flow/gds.py --def $$(B_$(1))/final.def \
+	    --out $$(B_$(1))/final.gds 2>&1 | tee $$(B_$(1))/logs/gds.log
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow DEF=$$(B_$(1))/final.def IMAGE=$$(B_$(1))/final.png RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/image.tcl > $$(B_$(1))/logs/final_image.log 2>&1
+
+$$(B_$(1))/final.def $$(B_$(1))/final.v $$(B_$(1))/final.spef $$(B_$(1))/final.gds: $$(B_$(1))/final.odb
 
 # Floorplan and scan check: utilization on the floorplan, chains on the placement
 check-$(1): $$(B_$(1))/1_floorplan.odb $$(B_$(1))/3_place.odb
-	$$(call pnr,$(1),check_floorplan,IN_DB=$$(B_$(1))/1_floorplan.odb STAGE=floorplan)
-	$$(call pnr,$(1),check_floorplan,IN_DB=$$(B_$(1))/3_place.odb STAGE=place)
+	$$(call pnr,$(1),check_floorplan,VIEWS=place IN_DB=$$(B_$(1))/1_floorplan.odb STAGE=floorplan)
+	$$(call pnr,$(1),check_floorplan,VIEWS=place IN_DB=$$(B_$(1))/3_place.odb STAGE=place)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) image-$(1) check-$(1)
 synth-$(1): $$(B_$(1))/synth.v
@@ -116,6 +175,12 @@ floorplan-$(1): $$(B_$(1))/1_floorplan.odb
 pdn-$(1): $$(B_$(1))/2_pdn.odb
 place-$(1): $$(B_$(1))/3_place.odb
 image-$(1): $$(B_$(1))/3_place.png
+cts-$(1): $$(B_$(1))/4_cts.odb
+grt-$(1): $$(B_$(1))/5_1_grt.odb
+drt-$(1): $$(B_$(1))/5_2_route.odb
+eco-$(1): $$(B_$(1))/6_eco.odb
+final-$(1): $$(B_$(1))/final.odb
+.PHONY: cts-$(1) grt-$(1) drt-$(1) eco-$(1) final-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -131,24 +196,62 @@ $(BUILD)/plan/plan.done: $(BUILD)/plan/plan.sha
 	    --out $(BUILD)/plan
 	@touch $@
 
-# Partition abstracts: the LEF, then each corner's timing view in a session of its own
+# Partition abstracts, each corner's timing view in a session of its own.
+# Those of the placement serve the top's placement, with ideal clocks.
 define abstract_rules
-$(BUILD)/$(1)/abstract/abstract.sha: $(BUILD)/$(1)/3_place.odb FORCE
+$(BUILD)/$(1)/abstract/place/abstract.sha: $(BUILD)/$(1)/3_place.odb FORCE
+	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(ABSTRACT_SCRIPTS) flow/$(1)/setup.tcl
+
+$(BUILD)/$(1)/abstract/place/$(1).lef: $(BUILD)/$(1)/abstract/place/abstract.sha
+	@echo "abstract: $(1) placed LEF"
+	$$(call pnr,$(1),abstract,IN_DB=$(BUILD)/$(1)/3_place.odb ABSTRACT_DIR=$(BUILD)/$(1)/abstract/place)
+
+$(BUILD)/$(1)/abstract/place/$(1).%.lib: $(BUILD)/$(1)/abstract/place/abstract.sha
+	@echo "abstract: $(1) placed $$* timing view"
+	$$(call pnr,$(1),abstract_timing,IN_DB=$(BUILD)/$(1)/3_place.odb ABSTRACT_DIR=$(BUILD)/$(1)/abstract/place SDC=$$(SDC_$(1)) CORNER=$$*)
+
+# Those of the routed partition, with its built tree and extracted wires,
+# serve the top from its clock tree on, and sign-off. VIEW_STAGE=4_cts, or
+# VIEW_STAGE_PARTITION=4_cts for one partition, takes them from the clock
+# tree stage instead, on estimated wires, so that the top can go on before a
+# partition routes.
+$(BUILD)/$(1)/abstract/abstract.sha: $(BUILD)/$(1)/$(call VIEW_DB,$(1)) FORCE
 	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(ABSTRACT_SCRIPTS) flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/abstract.sha
-	@echo "abstract: $(1) LEF"
-	$$(call pnr,$(1),abstract,IN_DB=$(BUILD)/$(1)/3_place.odb)
+	@echo "abstract: $(1) LEF from $(call VIEW_DB,$(1))"
+	$$(call pnr,$(1),abstract,IN_DB=$(BUILD)/$(1)/$(call VIEW_DB,$(1)) ABSTRACT_DIR=$(BUILD)/$(1)/abstract CLOCKED=1 ROUTED=$(call VIEW_ROUTED,$(1)))
 
 $(BUILD)/$(1)/abstract/$(1).%.lib: $(BUILD)/$(1)/abstract/abstract.sha
-	@echo "abstract: $(1) $$* timing view"
-	$$(call pnr,$(1),abstract_timing,IN_DB=$(BUILD)/$(1)/3_place.odb SDC=$$(SDC_$(1)) CORNER=$$*)
+	@echo "abstract: $(1) $$* timing view from $(call VIEW_DB,$(1))"
+	$$(call pnr,$(1),abstract_timing,IN_DB=$(BUILD)/$(1)/$(call VIEW_DB,$(1)) ABSTRACT_DIR=$(BUILD)/$(1)/abstract SDC=$$(SDC_$(1)) CORNER=$$* CLOCKED=1 ROUTED=$(call VIEW_ROUTED,$(1)))
 
 .PHONY: abstract-$(1)
-abstract-$(1): $(call abstract_files,$(1))
+abstract-$(1): $(call place_views,$(1)) $(call final_views,$(1))
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+# Flat timing of the routed levels, each mode and corner in a session of its own
+FLAT_MODES := func shift
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+define flat_rules
+$(BUILD)/flat/flat_$(1)_$(2).summary: $$(FLAT_INPUTS) constraints/canterbury_ifr.$(1).sdc flow/scripts/flat_timing.tcl flow/platform.tcl
+	@mkdir -p $(BUILD)/flat
+	@echo "flat: $(1) at $(2)"
+	MODE=$(1) CORNER=$(2) BUILD_ROOT=$(BUILD) FLOW_DIR=flow THREADS=$(THREADS) REPORT_DIR=$(BUILD)/flat \
+	$(PNR) $(PNR_LOG) $(BUILD)/flat/flat_$(1)_$(2).log flow/scripts/flat_timing.tcl | $(PROGRESS)
+	@test -s $$@
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(BUILD)/flat/flat_$(mode)_$(corner).summary))
+
+flat: $(FLAT_SUMMARIES)
+	python3 flow/flat_excerpt.py --reports $(BUILD)/flat --out runs/flat_timing.txt
+	@cat runs/flat_timing.txt
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 plan: $(BUILD)/plan/plan.done
@@ -156,6 +259,31 @@ place: $(foreach level,$(LEVELS),place-$(level))
 abstract: $(foreach p,$(PARTITIONS),abstract-$(p))
 images: $(foreach level,$(LEVELS),image-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
+route: $(foreach level,$(LEVELS),final-$(level)) $(foreach p,$(PARTITIONS),abstract-$(p))
+
+# Bump feed points of the top for the IR drop check
+power-sources: $(B_canterbury_ifr)/2_pdn.odb
+	python3 flow/power_sources.py --bumps $(B_canterbury_ifr)/bumps.csv --config signoff/canterbury_ifr.toml
+
+# Sign-off: every level rebuilt to GDS, then the command on each level,
+# partitions first and each run in a folder of its own, then the project's
+# own checks. A level that fails to build still gets its sign-off run, which
+# fails on what is missing, so that every failure is reported. Only the lines
+# that call make hold $(MAKE), so that make -n runs no sign-off.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+signoff:
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -k route || touch $(SIGNOFF_FAILED)
+	@for level in $(PARTITIONS) canterbury_ifr; do \
+	    echo "signoff: $$level"; \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || touch $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) flat || touch $(SIGNOFF_FAILED)
+	@echo "signoff: floorplan and scan targets"
+	@for level in $(LEVELS); do \
+	    python3 scripts/check_targets.py $$level $(BUILD)/$$level/3_place.def || touch $(SIGNOFF_FAILED); \
+	done
+	@test ! -e $(SIGNOFF_FAILED)
 
 # Cell counts of the synthesized netlists, and of the placed ones that exist
 cells: synth
@@ -171,3 +299,4 @@ model:
 	$(MAKE) -C model model
 
 FORCE:
+include ci.mk

@@ -14,3 +14,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 11,canterbury_ifr,place,-196.6,-3654.5,22.1,not run,not run,not kept,2026-12-21-canterbury_ifr-place.rst
 12,canterbury_ifr,place,-198.9,-3545.3,28.5,not run,not run,184059,2026-12-21-canterbury_ifr-place.rst
 13,canterbury_ifr,place,-187.6,-2898.2,27.9,not run,not run,184055,2026-12-21-canterbury_ifr-place.rst
+14,ifr_bank,cts,-67.9,-6028.2,-86.1,not run,not run,21711,2026-12-21-ifr_bank-route.rst
+14,ifr_dir,cts,-111.3,-29984.9,2.7,not run,not run,28517,2026-12-21-ifr_dir-route.rst
+15,ifr_bank,grt,-50.5,-5812.1,6.1,83156,not run,21637,2026-12-21-ifr_bank-route.rst
+15,ifr_dir,grt,-111.3,-29984.9,2.7,7929,not run,28517,2026-12-21-ifr_dir-route.rst
+16,ifr_bank,grt,-44.1,-4723.6,1.3,55453,not run,21772,2026-12-21-ifr_bank-route.rst
+16,ifr_dir,grt,-111.3,-29984.9,2.7,1840,not run,28517,2026-12-21-ifr_dir-route.rst
+17,ifr_dir,grt,-118.8,-31231.0,1.1,1424,not run,not kept,2026-12-21-ifr_dir-route.rst
+17,ifr_bank,grt,0.0,0.0,13.4,17064,not run,20796,2026-12-21-ifr_bank-route.rst
+18,ifr_dir,eco,-68.8,-9028.7,1.7,0,0,28693,2026-12-21-ifr_dir-route.rst
+18,ifr_bank,grt,0.0,0.0,13.2,30767,not run,18794,2026-12-21-ifr_bank-route.rst
+19,canterbury_ifr,place,-8.5,-20.7,22.6,not run,not run,184151,2026-12-21-canterbury_ifr-route.rst
+20,canterbury_ifr,grt,-96.8,-3894.9,-2.1,289213,not run,185544,2026-12-21-canterbury_ifr-route.rst
+21,ifr_dir,final,-68.3,-8924.4,1.7,0,0,28693,2026-12-21-ifr_dir-route.rst
+22,canterbury_ifr,grt,-96.9,-5082.0,-1.2,294919,not run,185524,2026-12-21-canterbury_ifr-route.rst

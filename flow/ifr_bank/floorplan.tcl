@@ -33,11 +33,25 @@ set channels [lmap weight $channel_weights {on_site [expr {$free_width * $weight
 puts [format "floorplan: channels %s um between the macro columns, band %.2f um" [join $channels {, }] $band]
 
 set x [lindex $channels 0]
+set west_x $x
 place_macro_column [lrange $data_macros 0 3] $x 0 $band
 set x [expr {$x + $column_width + [lindex $channels 1]}]
 place_macro_column $side_macros $x 42.0 $band
 set x [expr {$x + $column_width + [lindex $channels 2]}]
+set east_x $x
 place_macro_column [lrange $data_macros 4 7] $x 0 $band
+
+# Keep cells out of the band under the data columns. The macros obstruct M2
+# and M4, so the band is the only way across a data column, and global route
+# found 882 and 804 nets crossing the west and east columns through it
+# against some 690 tracks, with cells there taking tracks of their own.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach left [list $west_x $east_x] {
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(84.0 * $dbu)}] \
+        [expr {round(($left + $column_width) * $dbu)}] [expr {round((84.0 + $band) * $dbu)}]
+}
+puts [format "floorplan: band kept clear under the data columns at x %.2f and %.2f um" $west_x $east_x]
 
 # Pins
 # All ports face the top's crossbar on the east edge, in the half next to the

@@ -14,7 +14,9 @@ source $tracks_script
 # its 16-way compare, and the middle channel the core queues that both halves
 # feed. The logic band runs across the middle of the die between the macro
 # rows, where the address pins of all sixteen macros face it and the channels
-# meet without a detour around a column.
+# meet without a detour around a column. The middle channel is as wide as the
+# channels inside the halves: at three fifths of their width its mouth above
+# the band overflowed at global route by one or two vertical tracks per gcell.
 set macro_halo 2.0
 set half0 [macros_of fakeram_256x128]
 set half1 [lrange $half0 8 end]
@@ -27,7 +29,7 @@ foreach inst [concat $half0 $half1] expected [concat [lrepeat 8 u_half0] [lrepea
 set column_width [expr {2 * 16.72}]
 # Leave half an M4 track spare for place_macro's shift of the mirrored row.
 set band [expr {$die_height - 2 * 84.0 - 0.024}]
-set channel_weights {2 4 3 4 2}
+set channel_weights {2 4 4 4 2}
 set free_width [expr {$die_width - 4 * $column_width}]
 set weight_sum [tcl::mathop::+ {*}$channel_weights]
 set channels [lmap weight $channel_weights {on_site [expr {$free_width * $weight / $weight_sum}]}]
@@ -56,11 +58,22 @@ for {set core 0} {$core < 4} {incr core} {
 set half0_ports [ports_in_order {h0_*}]
 set half1_ports [ports_in_order {h1_*}]
 set shared_ports [ports_in_order {clk rst_n scan_en scan_in scan_out core_enable count_* inj_*}]
+
+# Keep the pins off the macro columns, over the channels. A pin over a macro
+# can be reached only straight down M5 over it, and global route ran some 50
+# such port nets along the die edge on M4 instead, where the macros leave no
+# track.
+set dbu [[ord::get_db_block] getDefUnits]
+set over_macros {}
+foreach inst [concat $half0 $half1] {
+    set box [$inst getBBox]
+    lappend over_macros [list [expr {double([$box xMin]) / $dbu - 0.5}] [expr {double([$box xMax]) / $dbu + 0.5}]]
+}
 set third [expr {$die_width / 3}]
-place_edge_pins $core_ports north M5 1.0 [expr {$die_width - 1.0}]
-place_edge_pins $half0_ports south M5 1.0 [expr {$third - 0.5}]
-place_edge_pins $shared_ports south M5 [expr {$third + 0.5}] [expr {2 * $third - 0.5}]
-place_edge_pins $half1_ports south M5 [expr {2 * $third + 0.5}] [expr {$die_width - 1.0}]
+place_edge_pins $core_ports north M5 1.0 [expr {$die_width - 1.0}] $over_macros
+place_edge_pins $half0_ports south M5 1.0 [expr {$third - 0.5}] $over_macros
+place_edge_pins $shared_ports south M5 [expr {$third + 0.5}] [expr {2 * $third - 0.5}] $over_macros
+place_edge_pins $half1_ports south M5 [expr {2 * $third + 0.5}] [expr {$die_width - 1.0}] $over_macros
 check_pins
 
 # Tap cells

@@ -1,7 +1,7 @@
 # Partition abstract
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-set out $::env(OUT_DIR)/abstract
+set out $::env(ABSTRACT_DIR)
 file mkdir $out
 read_db $::env(IN_DB)
 

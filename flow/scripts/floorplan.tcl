@@ -20,8 +20,30 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/floorplan.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Report the floorplan
+# Remove the taps under hard placement blockages, which hold no cells to tap
 set block [ord::get_db_block]
+set removed 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+if {$removed} {
+    puts "floorplan: $removed taps removed under placement blockages"
+}
+
+# Report the floorplan
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

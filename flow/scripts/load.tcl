@@ -19,18 +19,39 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs [macro_lefs $macros]] {
     read_lef $lef
 }
+
+# Partition views: those of the placed partitions until the top's clock
+# tree, then those written from the routed partitions
+set views_dir abstract
+if {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "place"} {
+    set views_dir abstract/place
+}
 foreach partition $partitions {
-    read_lef $::env(BUILD_ROOT)/$partition/abstract/$partition.lef
+    read_lef $::env(BUILD_ROOT)/$partition/$views_dir/$partition.lef
 }
 
-# Timing views of one corner, the slow one unless the stage names another
-set corner SS
-if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
+# Timing views of one corner, the slow one unless the stage names another.
+# Stages that repair hold name both, each as a corner of its own.
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+    set corners $::env(CORNER)
 }
-foreach lib [corner_libs $corner $macros] {
-    read_liberty $lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach partition $partitions {
-    read_liberty $::env(BUILD_ROOT)/$partition/abstract/$partition.$corner.lib
+foreach view_corner $corners {
+    set files [corner_libs $view_corner $macros]
+    foreach partition $partitions {
+        lappend files $::env(BUILD_ROOT)/$partition/$views_dir/$partition.$view_corner.lib
+    }
+    foreach lib $files {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $view_corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }

@@ -28,9 +28,10 @@ proc ports_in_order {patterns} {
 }
 
 # Spread ports evenly over one edge, from one offset to another along it, on
-# the tracks of the given layer. Edges are north, south, east and west; offsets
-# count from the south or west end in microns.
-proc place_edge_pins {ports edge layer from to} {
+# the tracks of the given layer, leaving out the spans {from to} given in
+# avoid. Edges are north, south, east and west; offsets count from the south
+# or west end in microns.
+proc place_edge_pins {ports edge layer from to {avoid {}}} {
     if {![llength $ports]} {
         return
     }
@@ -53,7 +54,16 @@ proc place_edge_pins {ports edge layer from to} {
     set high [expr {round($to * $dbu)}]
     set free {}
     foreach track $tracks {
-        if {$track >= $low && $track <= $high} {
+        if {$track < $low || $track > $high} {
+            continue
+        }
+        set clear 1
+        foreach span $avoid {
+            if {$track >= round([lindex $span 0] * $dbu) && $track <= round([lindex $span 1] * $dbu)} {
+                set clear 0
+            }
+        }
+        if {$clear} {
             lappend free $track
         }
     }

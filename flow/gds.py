@@ -1,0 +1,91 @@
+"""GDS merge of a routed level."""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+LEVELS = {
+    "ifr_bank": {"macros": ["fakeram_256x128", "fakeram_256x64"], "partitions": []},
+    "ifr_dir": {"macros": ["fakeram_256x128"], "partitions": []},
+    "canterbury_ifr": {"macros": [], "partitions": ["ifr_bank", "ifr_dir"]},
+}
+
+# The SRAMs are abstract views with no layout of their own
+EMPTY_CELLS = re.compile(r"fakeram_.*")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    level = os.environ["LEVEL"]
+    build = os.environ["BUILD_ROOT"]
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+    settings = LEVELS[level]
+
+    # Read the DEF with the technology's layer map and every LEF by its full
+    # path, since the technology file counts its LEF paths from the DEF's folder
+    # and a DEF read from elsewhere would lose its vias.
+    technology = db.Technology()
+    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in ("L", "R", "SL")]
+    lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in settings["macros"]]
+    lefs += [os.path.join(build, p, "abstract", f"{p}.lef") for p in settings["partitions"]]
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            sys.exit(f"gds: missing {lef}")
+    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.macro_resolution_mode = 1
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+    print(f"gds: read {args.def_file}, top cell {top.name}")
+
+    # Put the cells' own layouts in place of their LEF outlines, keeping them
+    # as instances. A partition's GDS brings its cells along.
+    libraries = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in ("L", "R", "SL")]
+    libraries += [os.path.join(build, p, "final.gds") for p in settings["partitions"]]
+    for library in libraries:
+        if not os.path.isfile(library):
+            sys.exit(f"gds: missing {library}")
+    used = {layout.cell(index).name for index in top.called_cells()}
+    for library in libraries:
+        source = db.Layout()
+        source.read(library)
+        names = [cell.name for cell in source.each_cell() if cell.name in used]
+        for name in names:
+            target = layout.cell(name)
+            if target.is_ghost_cell() or target.child_instances() == 0:
+                target.clear()
+        merge = db.LoadLayoutOptions()
+        merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(library, merge)
+        print(f"gds: merged {len(names)} cells from {os.path.basename(library)}")
+
+    # Every used cell must now have a layout, except the abstract SRAMs
+    empty = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty() and not EMPTY_CELLS.fullmatch(cell.name):
+            empty.append(cell.name)
+    if empty:
+        sys.exit(f"gds: {len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
+
+    # Drop the top cells that the libraries brought but the design does not use
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
+
+    layout.write(args.out)
+    print(f"gds: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()

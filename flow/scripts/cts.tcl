@@ -1,0 +1,176 @@
+# Clock tree stage
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $::env(IN_DB)
+
+# Constraints and wire models
+read_sdc $::env(SDC)
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+source $::env(FLOW_DIR)/$::env(LEVEL)/cts.tcl
+
+# Pin places and clock roots. A root is traced through tree buffers and
+# inverters alone, and is empty behind a gate.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Take the SRAM clock pins off the tree builder's nets. On one tree with the
+# registers it clocks them as a macro group well ahead of the flops; they
+# are hung on the nearest register leaf once the tree stands.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "cts: SRAM [$inst getName] has no clock"
+    }
+    lappend srams [list $pin [tree_root $net]]
+    $pin disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# Build the tree
+puts "cts: building the tree with $cts_buffers, skew at most $cts_max_skew ps"
+set cts_options {}
+run_hook cts
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr none {*}$cts_options
+
+# Give each SRAM a leaf buffer of its own, a copy of the leaf buffer of the
+# nearest register that its own clock net feeds through tree buffers alone,
+# driven from that buffer's input. Hung straight on a register leaf, three
+# SRAMs and their wire loaded one bank leaf by 80 ps. A leaf behind a clock
+# gate would clock the SRAM only while that gate is open.
+set leaves {}
+set roots {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    if {![dict exists $roots [$net getName]]} {
+        dict set roots [$net getName] [tree_root $net]
+    }
+    dict lappend leaves [dict get $roots [$net getName]] [concat [pin_centre $clock_pin] [list $net]]
+}
+set dbu [$block getDefUnits]
+set count 0
+foreach entry $srams {
+    lassign $entry pin root
+    lassign [pin_centre $pin] px py
+    set best ""
+    set best_distance 1e18
+    if {![dict exists $leaves $root]} {
+        error "cts: no register is clocked straight from $root"
+    }
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf lx ly net
+        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+
+    # Find the leaf's driver and the net above it
+    set driver ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "cts: leaf [$best getName] has no tree buffer"
+    }
+    set parent [[$driver findITerm A] getNet]
+
+    # Place the copy beside the SRAM's clock pin, outside the macro
+    set sram [$pin getInst]
+    set box [$sram getBBox]
+    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - $dbu : [$box xMax] + $dbu}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$count]
+    $buffer setLocation $x $py
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "cts: %s on its own %s from %s" [$sram getName] [[$driver getMaster] getName] [$parent getName]]
+    incr count
+}
+global_connect
+
+# Constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+puts "cts: after the tree"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew and capacitance, then setup at the slow corner and hold at both
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the insertion delay and timing
+set insertion [mean_clock_arrival clk $corner]
+puts [format "cts: insertion delay %.1f ps at %s" $insertion $corner]
+set latency [open $out/insertion.txt w]
+puts $latency [format "%s %.1f" $corner $insertion]
+close $latency
+puts "cts: after repair"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Save
+write_db $out/4_cts.odb

@@ -1,0 +1,35 @@
+# Detailed route stage
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+
+# Route in detail on the global route's guides
+puts "drt: detailed route on $min_layer to $max_layer"
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $reports/drt_violations.rpt -droute_end_iter $drt_iterations -verbose 1
+
+# Count what is left
+set violations [detailed_route_num_drvs]
+puts "drt: $violations router violations"
+check_antennas -report_file $reports/drt_antennas.rpt
+set block [ord::get_db_block]
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr open
+    }
+}
+puts "drt: $open signal nets without wires"
+
+# Save, and stop the flow on a violation or an open net
+write_db $out/5_2_route.odb
+if {$violations || $open} {
+    error "drt: $violations router violations and $open nets without wires left"
+}
