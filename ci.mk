@@ -21,10 +21,21 @@ ci-function: ci-lock
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
 	done
 
-# Build every level through placement, with its pictures
+# Build every level through placement, with its pictures, then route as far as each level goes
+# A level that does not reach its routed database must be listed as route_LEVEL in signoff/pending.
 ci-flow:
 	@echo "ci: flow"
 	$(MAKE) -j2 place images
+	-$(MAKE) -j2 -k route VIEW_STAGE_ifr_bank=4_cts
+	@for level in $(SIGNOFF_LEVELS); do \
+	    if [ -f $(BUILD)/$$level/final.def ]; then \
+	        echo "ci: $$level routed"; \
+	    elif grep -q "^route_$$level " signoff/pending; then \
+	        echo "ci: $$level not routed, listed in signoff/pending"; \
+	    else \
+	        echo "ci: $$level not routed and not listed"; exit 1; \
+	    fi; \
+	done
 
 # Hold each placed layout to the constraints' limits before routing
 ci-early: ci-flow
