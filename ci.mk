@@ -15,11 +15,11 @@ ci-lock:
 	signoff lock
 
 # Run the bench and the mutants at every level, each in its own folder
-ci-function: ci-lock
-	@for level in $(SIGNOFF_LEVELS); do \
-	    echo "ci: function $$level"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
-	done
+ci-function: $(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level))
+
+ci-function-%: ci-lock
+	@echo "ci: function $*"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.function
 
 # Build every level through placement, with its pictures, then route as far as each level goes
 # A level that does not reach its routed database must be listed as route_LEVEL in signoff/pending.
