@@ -200,6 +200,38 @@ Clocking
 Each partition's tree is built to its own insertion delay, which its timing
 views carry, and the top's tree drives each partition's ``clk`` pin early by
 that delay, so that registers on both sides of a boundary are balanced.
-SRAM clock pins are taken off the tree builder's macro tree and each hangs on
-a copy of the nearest register leaf buffer. Hold is repaired at FF with the
-SRAMs' 50 ps hold requirement.
+SRAM clock pins are taken off the tree builder's macro tree, and each SRAM
+gets its own copy of the nearest ungated register leaf buffer, driven from
+that buffer's input and placed beside the SRAM's clock pin, so that the SRAM
+sees the leaf's latency without loading the leaf. Hanging the SRAMs on the
+register leaves directly made one leaf 80 ps late. Hold is repaired at FF
+with the SRAMs' 50 ps hold requirement.
+
+.. list-table:: Insertion delays, in ps
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``ifr_dir``
+     - 292.4
+     - 222.8
+     - 183.3
+     - routed database, run 21
+   * - ``ifr_bank``
+     - 354.5
+     - 269.3
+     - 220.8
+     - clock tree stage on estimated wires, run 16
+   * - ``canterbury_ifr`` registers
+     - 639.9
+     -
+     -
+     - clock tree stage, run 22
+
+Each partition's timing views carry its insertion delay, and the top's tree
+reads it from them. The top's placement reads the partitions' placed views,
+and its clock tree and sign-off their routed views, each corner written in a
+session of its own from an SDC without driving cells.
