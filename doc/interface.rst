@@ -284,7 +284,9 @@ flits leave unchanged and in their arrival order.
 
 A flit that is forwarded and finds a downstream credit leaves on the far edge
 4 cycles after it entered: a flit on the ``ring_e_in`` pins in cycle 0 is on
-the ``ring_e_out`` pins in cycle 4.
+the ``ring_e_out`` pins in cycle 4. This holds whenever the downstream credit
+that it spends was on the ``ring_*_out_credit`` pin at least 3 cycles before
+the flit arrived.
 
 Credits
 -------
@@ -363,7 +365,10 @@ hit), or has decided that nothing is to be written. A directory half
 completes a flit when every invalidate that the flit sends has been accepted
 on its core port (valid and ready in the same cycle), victims and
 invalidate-alls included, and the entry write, if any, is done. The ack
-therefore means that every targeted core has taken its invalidate.
+therefore means that every targeted core has taken its invalidate. Each
+directory half completes its flits in the order in which it processed them,
+because a flit that misses on a line which an earlier install just evicted
+must not be acknowledged before the victim's invalidate has been taken.
 
 Uncontended latency
 -------------------
@@ -429,13 +434,15 @@ that was written.
 
 A valid way whose tag fails its parity check is dropped: its valid bit is
 cleared, it counts as a miss, and the bank's tag error counter rises by one
-(once for each access, however many ways failed).
+(once for each access, however many ways failed). A fill that drops a way
+may install into it, since it is then the lowest invalid way.
 
 An update that hits reads the eight words. A single-bit error in a word is
 corrected before the merge, the corrected word is written back, and the
 bank's correctable counter rises by one (once for each access). If any word
 holds an uncorrectable error, the update writes nothing, clears the line's
-valid bit and the uncorrectable counter rises by one. No word with an
+valid bit and the uncorrectable counter rises by one (the correctable counter
+does not, even if other words were corrected). No word with an
 uncorrectable error is ever written back under fresh check bits.
 
 Fills and invalidates read no data, so they neither see nor count data
@@ -538,7 +545,7 @@ APB registers
 
 The APB port follows AMBA APB with ``PREADY`` and ``PSLVERR``. Addresses are
 byte addresses, and each register is 32 bits. Registers marked ``pclk`` reply
-with no wait state. Registers marked ``clk`` are read across the clock
+with no wait state. Reserved bits read 0. Registers marked ``clk`` are read across the clock
 domains and reply after a handshake of a few ``pclk`` cycles. Unmapped
 addresses reply at once with ``PSLVERR`` at 1 and read data 0. An address
 with bits 1:0 or 11:8 not zero is unmapped. Writes to read-only registers
@@ -717,6 +724,8 @@ already handed to the ``clk`` domain in that cycle may still take place.
 Reset of one domain alone
 -------------------------
 
+Every output is idle from the eighth ``clk`` cycle after ``rst_n`` falls
+until the reset ends.
 ``rst_n`` alone clears the ring buffers, the queues, the ack tracker, the
 bank valid and replacement bits, the error counters, and starts the
 directory clear. Flits, ack slots and credits on the links at that time are
