@@ -56,6 +56,38 @@ Targets
      - 3% per rail in total: 2% for the top and 1% for each partition,
        with 3.0 mW for each 256x128 macro and 1.8 mW for each 256x64 macro
 
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Macros
+     - Cells at synthesis
+     - Cells placed
+   * - ``canterbury_ifr``
+     - top
+     - none
+     - 45,750
+     - 65,000
+   * - ``ifr_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 8 ``fakeram_256x128``, 4 ``fakeram_256x64``
+     - 30,471 each
+     - 37,745 each
+   * - ``ifr_dir``
+     - ``u_dir``
+     - 16 ``fakeram_256x128``
+     - 33,412
+     - 37,697
+
+``LANES`` is 8. The block holds 201,046 cells at synthesis and about 253,700
+placed, with scan flops, repair and buffers, against the 270,000 first
+estimated; the cell count record in the run folder gives the counts and the
+reason for the lane count.
+
 Memories
 --------
 
