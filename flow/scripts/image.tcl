@@ -8,8 +8,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs [macro_lefs $macros]] {
     read_lef $lef
 }
+set views_dir abstract
+if {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "place"} {
+    set views_dir abstract/place
+}
 foreach partition $partitions {
-    read_lef $::env(BUILD_ROOT)/$partition/abstract/$partition.lef
+    read_lef $::env(BUILD_ROOT)/$partition/$views_dir/$partition.lef
 }
 read_def $::env(DEF)
 
