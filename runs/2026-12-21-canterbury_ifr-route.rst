@@ -79,3 +79,14 @@ changes gave these figures again.
 Not run: detailed route, ECO, GDS and flat timing of the top, and the fast
 corner's timing after the tree, which the session read only as the worst of
 both corners.
+
+Run 23: placement in a clean CI build
+-------------------------------------
+
+A clean clone at commit 57b13fa, with the one-line change to the index
+queue, was built by ``make ci`` from an empty build folder. The partitions
+placed to exactly the figures of runs 16 and 14 (bank -1.4 ps, directory
+-39.9 ps), and the top to WNS -42.3 ps, TNS -65.9 ps, hold +26.2 ps, against
+-8.5 ps in run 19 on the earlier netlist. The worst paths were not read in
+this run; the spread between single top placements seen earlier in the day
+is of the same size.

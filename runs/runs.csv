@@ -28,3 +28,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 20,canterbury_ifr,grt,-96.8,-3894.9,-2.1,289213,not run,185544,2026-12-21-canterbury_ifr-route.rst
 21,ifr_dir,final,-68.3,-8924.4,1.7,0,0,28693,2026-12-21-ifr_dir-route.rst
 22,canterbury_ifr,grt,-96.9,-5082.0,-1.2,294919,not run,185524,2026-12-21-canterbury_ifr-route.rst
+23,canterbury_ifr,place,-42.3,-65.9,26.2,not run,not run,184191,2026-12-21-canterbury_ifr-route.rst
