@@ -33,7 +33,7 @@ the top's index queue.
 | Hold at FF, 8 ps uncertainty | slack not negative | routed directory +1.7 ps (run 21); bank and top not routed | `runs/runs.csv` |
 | `pclk` | 100 MHz, asynchronous | constrained; the clk and pclk crossings passed the sign-off crossing check on an early top netlist, and the reset entry is open (`signoff/pending`) | `doc/constraints.rst` |
 | Modes | `func`, `shift` | SDC for both at every level; only `func` has been timed | `constraints/` |
-| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; early sign-off passes its lock, sdc, constrained and exceptions checks on the placed partitions | `signoff run --early` |
+| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; early sign-off passes its sdc, constrained and exceptions checks and the tap rule on every placed level (clean CI build at commit 57b13fa) | `signoff run --early` |
 | SLVT share | at most 35% of cells | 11.5% bank, 11.8% directory, 11.2% top, placed | `runs/cells.txt` |
 | Starting utilization | 63% in both partitions | 62.7% bank, 62.9% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
@@ -109,8 +109,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 You need the machine's sign-off command, `signoff`, which is the project's
 sign-off and is not part of this repository. The synthesis, layout,
 simulation and equivalence tools are named, with their versions and the step
-that each runs, in `tools/README.rst`. Verilator, OpenROAD, KLayout, Yosys and
-Rumur (Debian package `rumur`) are used as installed.
+that each runs, in `tools/README.rst`. Verilator, OpenROAD, KLayout and Yosys are
+used as installed, and `make model` needs Rumur (Debian package `rumur`).
+A clean CI build (`.ci/run` in a fresh clone at commit 57b13fa) took about
+40 minutes and passed.
 
 | Command | What it does |
 | --- | --- |
