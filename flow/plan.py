@@ -21,7 +21,10 @@ MIN_BAND = 14.0
 HEIGHT_STEP = 2.16
 WIDTH_STEP = 1.728
 
-# Macro columns: back-to-back pairs, two macros high
+# Macro columns: back-to-back pairs, two macros high. The bank's height is
+# sized from two-high columns, so that the directory between the north banks
+# clears the keep-out, though its floorplan places the macros in one data row
+# and one row of check and tag macros.
 BANK_COLUMNS = [("fakeram_256x128", 2), ("fakeram_256x128", 2), ("fakeram_256x64", 2)]
 DIR_COLUMNS = [("fakeram_256x128", 2)] * 4
 
@@ -176,8 +179,7 @@ def main():
     keepout_y = KEEPOUT_CENTRE[1] * height
     region_height = height - dir_height - side_channel
 
-    say(f"bank die {bank_width:.3f} x {bank_height:.3f} um "
-        f"({bank_height - bank_columns_height:.2f} um logic band between the macro rows), "
+    say(f"bank die {bank_width:.3f} x {bank_height:.3f} um, "
         f"utilization {areas['ifr_bank'] * UTILIZATION / (bank_width * bank_height):.1%}")
     say(f"directory die {dir_width:.3f} x {dir_height:.3f} um "
         f"({dir_height - dir_columns_height:.2f} um logic band), "

@@ -27,6 +27,8 @@ PIN_CHANNEL_MIN = 5.0
 # track to keep its pins on the tracks.
 PAIR_GAP_MAX = 2.0
 PAIR_SHIFT_MAX = 0.1
+# Widest channel across which two macros facing each other count as a pair, in um
+PAIR_FACE_MAX = 20.0
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -554,18 +556,19 @@ def check_sram_orientation(level, design, masters, misses):
             found.append(f"{name} turned {component['orient']}, pins face {side}")
             continue
 
-        # Find the mirrored partner behind the macro
+        # Find the mirrored partner, back to back behind the macro or face to face across its channel
         partner = None
         for other, other_box in boxes.items():
             if other == name or macros[other]["master"] != component["master"]:
                 continue
             if abs(other_box[1] - box[1]) > PAIR_SHIFT_MAX * dbu:
                 continue
-            gap = other_box[0] - box[2] if side == "W" else box[0] - other_box[2]
-            if 0 <= gap <= PAIR_GAP_MAX * dbu:
+            behind = other_box[0] - box[2] if side == "W" else box[0] - other_box[2]
+            ahead = box[0] - other_box[2] if side == "W" else other_box[0] - box[2]
+            if 0 <= behind <= PAIR_GAP_MAX * dbu or PIN_CHANNEL_MIN * dbu <= ahead <= PAIR_FACE_MAX * dbu:
                 partner = other
         if partner is None:
-            found.append(f"{name} has no mirrored partner behind it")
+            found.append(f"{name} has no mirrored partner behind it or across its channel")
         else:
             partner_side = facing(ORIENT_MAP[macros[partner]["orient"]](*pin_side_vector(masters[macros[partner]["master"]])))
             if partner_side == side:

@@ -11,6 +11,16 @@ proc macros_of {master} {
     return [lmap item [lsort -index 0 $found] {lindex $item 1}]
 }
 
+# The macro of a list whose instance name matches a pattern
+proc macro_named {macros pattern} {
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "floorplan: no macro matches $pattern"
+}
+
 # Place four macros as a back-to-back pair, two macros high, with the lower
 # left corner at x y and a logic band of the given height between the rows.
 # The west macros face west and the east ones east, and the upper row is
