@@ -42,6 +42,16 @@ set dir_x [expr {$bank_width + $side_channel}]
 set dir_y [expr {$die_height - $dir_height}]
 place_macro -macro_name [[lindex $directory 0] getName] -location [list $dir_x $dir_y] -orientation R0
 
+# Middle channel
+# The channel between the north and south banks reaches the side edges, where
+# the ring pins lie over the banks, so legalization put the repair buffers of
+# their nets there, up to 140 um off the straight wire to the registers. It
+# holds no cells and carries wires alone.
+foreach left [list 0 [expr {$die_width - $bank_width}]] {
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bank_height * $dbu)}] \
+        [expr {round(($left + $bank_width) * $dbu)}] [expr {round(($die_height - $bank_height) * $dbu)}]
+}
+
 # Keep-out of the thermal sensor and droop detector
 # No cells, and no wires below M7. The rows across it are cut, so that no tap
 # cell or supply rail lands inside.
@@ -81,24 +91,26 @@ foreach row [$block getRows] {
 puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 
 # Ring port registers
-# The input and output registers of both rings are fenced into the ends of
-# the channel between the north and south banks, the only rows near the side
-# edges. Left free, the placer spread each 640-bit register over 260 um
-# between its pins and the buffer entries, and the 330 ps port budgets failed
-# by up to 170 ps. The placement stage releases the fences after global
-# placement, so that repair and legalization can put buffers beside the
-# registers. The ack registers stay free, since the ack slot feeds the merge
-# logic beside the trackers in the same cycle, and the credit return
-# registers stay free, since 450 ps of credit logic feeds them.
-set fence_length 150.0
-set fence_bottom $bank_height
-set fence_top [expr {$die_height - $bank_height}]
+# The ring and ack pins lie on the side edges beside the south banks, and
+# their wires cross those banks on M6 into the top's region, whose west and
+# east edges are then the nearest rows to every pin. The input and output
+# registers of both rings are fenced along those edges during global
+# placement, so that the placer does not pull a 640-bit register apart
+# between its pins and the buffer entries; the placement stage releases the
+# fences afterwards, so that repair can put buffers beside the registers. The
+# ack registers stay free, since the ack slot feeds the merge logic beside
+# the trackers in the same cycle, and so do the credit return registers,
+# since 450 ps of credit logic feeds them.
+set region_left [expr {$bank_width + $side_channel}]
+set region_right [expr {$die_width - $bank_width - $side_channel}]
+set region_top [expr {$die_height - $dir_height - $side_channel}]
+set fence_width 25.0
 set fences [list \
-    west [list 0 $fence_bottom $fence_length $fence_top] {
+    west [list $region_left 0 [expr {$region_left + $fence_width}] $region_top] {
         u_ring_east.u_input_register.* u_ring_east.input_valid*
         u_ring_west.u_output_register.* u_ring_west.out_valid* u_ring_west.credit_at_edge*
     } \
-    east [list [expr {$die_width - $fence_length}] $fence_bottom $die_width $fence_top] {
+    east [list [expr {$region_right - $fence_width}] 0 $region_right $region_top] {
         u_ring_west.u_input_register.* u_ring_west.input_valid*
         u_ring_east.u_output_register.* u_ring_east.out_valid* u_ring_east.credit_at_edge*
     }]
@@ -134,26 +146,25 @@ foreach {side box patterns} $fences {
             }
         }
     }
-    puts [format "floorplan: %d port registers fenced at the %s end of the middle channel" $members $side]
+    puts [format "floorplan: %d port registers fenced along the %s edge of the top region" $members $side]
 }
 
 # Pins
 # Each side edge takes one ring direction in and the other out, and the ack
-# ring likewise, on M6 over the banks. The pins gather within 130 um of the
-# channel between the north and south banks, the only place near a side edge
-# where the top can hold a register. Eastbound traffic lies south of the
-# channel on both edges and westbound north of it, so a pass-through bus
-# crosses the die in a straight line.
+# ring likewise, on M6 over the south banks, level with the top's region so
+# that no wire has to pass the directory. Eastbound traffic lies in the south
+# half of that span on both edges and westbound in the north half, so a
+# pass-through bus crosses the die in a straight line below the keep-out.
 set west_south [ports_in_order {ring_e_in_valid ring_e_in_flit ring_e_in_credit ack_e_in_valid ack_e_in_slot}]
 set west_north [ports_in_order {ack_w_out_valid ack_w_out_slot ring_w_out_credit ring_w_out_valid ring_w_out_flit}]
 set east_south [ports_in_order {ring_e_out_valid ring_e_out_flit ring_e_out_credit ack_e_out_valid ack_e_out_slot}]
 set east_north [ports_in_order {ack_w_in_valid ack_w_in_slot ring_w_in_credit ring_w_in_valid ring_w_in_flit}]
-set half [expr {$die_height / 2}]
-set reach 130.0
-place_edge_pins $west_south west M6 [expr {$half - $reach}] [expr {$half - 0.5}]
-place_edge_pins $west_north west M6 [expr {$half + 0.5}] [expr {$half + $reach}]
-place_edge_pins $east_south east M6 [expr {$half - $reach}] [expr {$half - 0.5}]
-place_edge_pins $east_north east M6 [expr {$half + 0.5}] [expr {$half + $reach}]
+set pin_top [expr {$region_top - 2.0}]
+set pin_middle [expr {$pin_top / 2}]
+place_edge_pins $west_south west M6 1.0 [expr {$pin_middle - 0.25}]
+place_edge_pins $west_north west M6 [expr {$pin_middle + 0.25}] $pin_top
+place_edge_pins $east_south east M6 1.0 [expr {$pin_middle - 0.25}]
+place_edge_pins $east_north east M6 [expr {$pin_middle + 0.25}] $pin_top
 
 # Core ports run on M7 over the directory, core by core as its own pins lie.
 set core_ports {}

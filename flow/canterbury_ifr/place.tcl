@@ -1,3 +1,3 @@
 # Top placement settings
 
-set place_density 0.65
+set place_density 0.55
