@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || ![llength [$bterm getBPins]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$bterm getBPins]]} {
         continue
     }
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
