@@ -183,9 +183,8 @@ macros leave.
    * - ``ifr_bank``
      - 171.072 x 187.920
      - 14,045
-     - three macro columns (way 0 data, check bits and tags, way 1 data),
-       each a mirrored back-to-back pair two macros high, with a 19.9 um
-       logic band between the rows
+     - one row of eight data macros, 24 um above the south edge, as four
+       face-to-face slice pairs; check-bit and tag pairs on the north edge
    * - ``ifr_dir``
      - 213.840 x 205.200
      - 22,472
@@ -195,6 +194,20 @@ macros leave.
      - none of its own
      - aspect 1.500; banks in the corners, the directory at the north, the
        top region (213.84 x 169.45 um) south of it
+
+In the bank, the way 0 and way 1 macros of each 128-bit slice face one
+channel from its two sides (way 0 facing east, way 1 west), because each ECC
+lane reads both ways of its slice in the same cycle and writes the same word
+to both. The channels are 8.53, 9.29, 9.29 and 10.04 um wide from west to
+east, widening toward the ports, and open at both ends, so that a slice's
+wires can leave in both directions and climb to M5 over the macros. The
+24 um of rows below the data row and the 80 um above it hold the rest of the
+logic, with the ports on the east edge above the data row. The two check-bit
+macros and the two tag macros stand as face-to-face pairs along the north
+edge, west of the ports. The macros obstruct M1 to M4 and leave M5 free, so
+no horizontal wire crosses the data row; in the plan's two-high columns
+every such wire had to pass a 20 um band between the rows, which did not
+route (design review finding B6).
 
 The banks stand in the four corners, mirrored so that their ports face the
 middle channel: bank 0 south-west (R0), bank 1 south-east (MY), bank 2
@@ -207,11 +220,16 @@ y, centred at 60% of the width and 40% of the height. Its upper edge lies
 a hole. The keep-out holds a placement blockage and routing obstructions on
 M1 to M6.
 
-Ring and ack pins stand on M6 within 130 um of the middle channel on the west
-and east edges, eastbound south of the channel and westbound north of it.
-Core pins are on M7 over the directory, and the APB, scan, clock, reset and
-``stop_id`` pins on M5 along the south edge. The ring port registers are
-fenced into the ends of the middle channel during global placement.
+Ring and ack pins stand on M6 on the west and east edges, level with the top
+region (1 to 167 um), eastbound in the lower half of that span and westbound
+in the upper half, so that their wires cross the south banks on M6 and reach
+the top region without passing the directory. The ring port registers are
+fenced along the top region's west and east edges during global placement.
+Ports whose pins lie over a partition get no port buffer, and the middle
+channel holds no cells, because no row lies under such a pin and
+legalization had put those buffers in the middle channel, off the straight
+wire. Core pins are on M7 over the directory, and the APB, scan, clock, reset
+and ``stop_id`` pins on M5 along the south edge.
 
 Partitions route on M1 to M5, with their supply straps on M5 (0.12 um wide at
 a 5.376 um pitch) as their supply pins. The top routes signals on M1 to M7,
@@ -220,11 +238,12 @@ and M8 and M9 (1.6 um straps in pairs under 16 um bump pads). The bumps stand
 on a 40 um pitch for each supply, VSS offset by 20 um from VDD, and their
 positions are the feed points of the drop analysis.
 
-The east-west pass-through buses (two flit directions of 641 bits and two ack
-directions of 65 bits, 1,412 wires) run on M6 over the banks and through the
-middle channel. M6 has 64 nm pitch, so the 188 um tall bank edge offers about
-2,900 M6 tracks on each side, half of them left for the grid and local
-routing; no bus crosses the keep-out, because M7 runs north-south.
+The side pins of the two ring directions and the two ack directions (1,414
+wires on each edge) run on M6 over the south banks. M6 has 64 nm pitch, so
+the 166 um of edge that they use offers about 2,600 M6 tracks, of which the
+pins take 54% and the grid some of the rest. The pass-through buses cross
+the top region below the keep-out, because M7 runs north-south and no
+east-west wire can cross it.
 
 Clocking
 --------

@@ -78,3 +78,78 @@ figure (trial D2, 11,536 gcell edges of overflow at global route) and goes
 back to the design review as a fault of the floorplan. The next trials are a
 die aspect between D2 and D3 and the check and tag pairs moved out of the
 crowded logic area.
+
+Slice pairs
+-----------
+
+Every trial above kept the way 0 and way 1 macros of a 128-bit slice apart
+(way 0 in the west column, way 1 in the east one), though each lane reads
+both ways of its slice in the same cycle and writes the same word to both.
+Every lane's 256 read bits and 128 write bits therefore crossed the die. A
+count of the nets whose pins lie on both sides of a column, on trial S's
+placement, gave 276, 994 and 598 nets for the west, middle and east columns,
+against about 900 horizontal tracks in the band. Eight more trials were run
+the same way (committed netlist and SDC, four or eight threads, global route
+on the placed database without a tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan
+     - Overflow (M2 / M3 / M4 / M5)
+     - Total
+     - Placed WNS (ps)
+   * - S
+     - the columns, with each slice's two macros facing one channel; check
+       bits at the west edge, tags at the east edge
+     - 16,292 / 787 / 17,312 / 1,093
+     - 35,484
+     - -42.0
+   * - S2
+     - S with exclusive fences holding each slice's registers in its channel
+     - 334,558 / 346,402 / 297,492 / 192,457
+     - 1,170,909
+     - -151.2
+   * - D4
+     - one data row of four face-to-face slice pairs on the south edge,
+       check-bit and tag pairs on the north edge
+     - 6 / 793 / 8 / 1,077
+     - 1,884
+     - 0.0
+   * - D5
+     - D4 with the row's channels kept free of cells
+     - 10 / 812 / 14 / 1,116
+     - 1,952
+     - 0.0
+   * - D6
+     - D4 with the row 24 um above the south edge, ports above the row
+     - 5 / 127 / 9 / 153
+     - 294
+     - -0.8
+   * - D6b
+     - the row 44 um up, check-bit and tag pairs on the south edge
+     - 3,030 / 495 / 4,132 / 847
+     - 8,504
+     - 0.0
+   * - D7
+     - D6 with the row 30 um up
+     - 18 / 812 / 33 / 1,020
+     - 1,883
+     - 0.0
+   * - D8
+     - D6 with channels 8.53, 9.29, 9.29 and 10.04 um from west to east
+     - 1 / 18 / 5 / 9
+     - 33
+     - 0.0
+
+In S2 the fences left the control logic only the east channel, so global
+placement packed it and the wires tripled. In D4 and D5 the overflow sat at
+the north mouths of the row's channels, where all of a channel's wires left
+through 9.3 um of M3 and M5; the macros offer M5 above them, but a wire in
+a channel can reach it only beyond the row's ends. Raising the row to 24 um
+opened the channels at both ends (D6), and the remaining overflow lay at the
+south mouth of the east channel, nearest the ports, which D8 widened at the
+cost of the west channel. D7 shows that the figure moves with small changes
+of the row's height, so D8 was taken into the committed floorplan as the
+start of the full flow, not as an optimum.
