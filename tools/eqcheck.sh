@@ -1,0 +1,166 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with its RTL in eqcheck
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+libs=()
+blackboxes=()
+clocks=()
+constants=()
+scan_out=""
+budget=1800
+threads=2
+
+# Read the options, then the RTL files behind --
+while [ $# -gt 0 ]; do
+    case $1 in
+        --top) top=$2; shift 2 ;;
+        --netlist) netlist=$2; shift 2 ;;
+        --stages) stages=$2; shift 2 ;;
+        --work) work=$2; shift 2 ;;
+        --clock) clocks+=("$2"); shift 2 ;;
+        --lib) libs+=("$2"); shift 2 ;;
+        --blackbox) blackboxes+=("$2"); shift 2 ;;
+        --const) constants+=("$2"); shift 2 ;;
+        --scan-out) scan_out=$2; shift 2 ;;
+        --budget) budget=$2; shift 2 ;;
+        --threads) threads=$2; shift 2 ;;
+        --) shift; break ;;
+        *) echo "eqcheck: unknown option $1"; exit 2 ;;
+    esac
+done
+rtl=("$@")
+for name in top netlist stages work; do
+    if [ -z "${!name:-}" ]; then
+        echo "eqcheck: --$name is missing"
+        exit 2
+    fi
+done
+if [ ${#clocks[@]} -eq 0 ] || [ ${#rtl[@]} -eq 0 ]; then
+    echo "eqcheck: no clock or no RTL given"
+    exit 2
+fi
+for file in "$netlist" "${rtl[@]}" "${libs[@]}"; do
+    if [ ! -s "$file" ]; then
+        echo "eqcheck: missing input $file"
+        echo "EQCHECK FAIL: $top"
+        exit 1
+    fi
+done
+if [ ! -d "$stages" ]; then
+    echo "eqcheck: missing synthesis stages $stages"
+    echo "EQCHECK FAIL: $top"
+    exit 1
+fi
+
+# Work in the real folder with the inputs one below, because the checker refuses
+# symbolic links and inputs in its working folder
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+echo "eqcheck: $top: netlist $netlist, modified $(date -r "$netlist" '+%F %T'), sha256 $(sha256sum < "$netlist" | cut -c1-16)"
+
+# Write the reference, without the scan outputs that the netlist keeps
+echo "eqcheck: $top: writing the reference from ${#rtl[@]} RTL files"
+options=(--top "$top" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+for lib in "${libs[@]}"; do options+=(--lib "$(realpath "$lib")"); done
+for box in "${blackboxes[@]}"; do options+=(--blackbox "$box"); done
+if [ -n "$scan_out" ]; then options+=(--remove-port "$scan_out"); fi
+rtl_paths=()
+for file in "${rtl[@]}"; do rtl_paths+=("$(realpath "$file")"); done
+if ! gatesyn ref "${options[@]}" "${rtl_paths[@]}" > "$work/ref.log" 2>&1; then
+    tail -20 "$work/ref.log"
+    echo "EQCHECK FAIL: $top: no reference"
+    exit 1
+fi
+if [ ! -e "$work/in/ref.v.boxes" ]; then
+    : > "$work/in/ref.v.boxes"
+fi
+if [ -s "$work/in/ref.findings" ]; then
+    echo "eqcheck: reference findings by kind:"
+    awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c | sed 's/^/eqcheck:   /'
+fi
+
+# Let an x of the RTL take any value where the reference has one, as the netlist
+# must pick a value there. Every such place is listed, because it goes unchecked.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "eqcheck: the RTL leaves values open, so an x of the reference may take any value:"
+    grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings" | sed 's/^/eqcheck:   /'
+fi
+
+# Copy the netlist with the scan outputs made internal, and the synthesis stages as hints
+if [ -n "$scan_out" ]; then
+    python3 "$root/scripts/scan_shift/strip_ports.py" --top "$top" --port "$scan_out" \
+        "$(realpath "$netlist")" "$work/in/net.v" || { echo "EQCHECK FAIL: $top"; exit 1; }
+else
+    cp "$(realpath "$netlist")" "$work/in/net.v"
+fi
+cp -r "$(realpath "$stages")" "$work/in/stages"
+
+# Write the job
+quoted() {
+    local list=() item
+    for item in "$@"; do list+=("'$item'"); done
+    local IFS=,
+    echo "[${list[*]}]"
+}
+mapped() {
+    local map="" item
+    for item in "$@"; do map+="${map:+, }${item%%=*}: ${item#*=}"; done
+    echo "{$map}"
+}
+lib_paths=()
+for lib in "${libs[@]}"; do lib_paths+=("$(realpath "$lib")"); done
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: $(quoted "${lib_paths[@]}")"
+    echo "mode: replace"
+    echo "golden_x: $golden_x"
+    echo "coarse_cells: true"
+    echo "clock: $(quoted "${clocks[@]}")"
+    if [ ${#clocks[@]} -gt 1 ]; then
+        # Crossings and glitches between the clocks go unchecked here
+        echo "control_rule: off"
+    fi
+    if [ ${#constants[@]} -gt 0 ]; then
+        echo "constants: $(mapped "${constants[@]}")"
+    fi
+    echo "hints: ['in/stages']"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+    echo "threads: $threads"
+    echo "budget_wall_s: $budget"
+} > "$work/job.yaml"
+echo "eqcheck: $top: job $work/job.yaml"
+sed 's/^/eqcheck:   /' "$work/job.yaml" | grep -v liberty_files
+
+# Prove, in the real folder
+echo "eqcheck: $top: proving, at most $budget s"
+start=$(date +%s)
+(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+grep -E 'Verdict|diagnosis' "$work/run.log" | head -12 | sed 's/^.*\[eqcheck\] /eqcheck:   /'
+case $status in
+    0) meaning="equivalent" ;;
+    1) meaning="not equivalent" ;;
+    2) meaning="no answer" ;;
+    3) meaning="netlist refused" ;;
+    4) meaning="job, library or reference refused" ;;
+    5) meaning="the checker could not run" ;;
+    *) meaning="unknown exit" ;;
+esac
+echo "eqcheck: $top: exit $status ($meaning) after $seconds s"
+if [ "$status" -ne 0 ]; then
+    echo "EQCHECK FAIL: $top"
+    exit 1
+fi
+echo "EQCHECK PASS: $top"
