@@ -300,3 +300,4 @@ model:
 
 FORCE:
 include ci.mk
+include verify.mk

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# Four-state reset bench of a gate netlist
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cell_models import write_models  # noqa: E402
+from netlist import Design, NetlistError, identify, progress, read_liberty, read_netlist  # noqa: E402
+
+CONTROL = re.compile(r"valid|credit|ready|pslverr|^count_|^inj_done$|_req$")
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Write a bench that resets a netlist from x and checks its control outputs.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--partition", action="append", default=[])
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty-cache")
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--model", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[], help="NAME=PERIOD_NS")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=CLOCK, active low")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="cycles of its own clock that each reset is held")
+    parser.add_argument("--check-cycles", type=int, default=200, help="cycles of the fastest clock checked after reset")
+    parser.add_argument("--exclude", default="^scan_out$")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def pairs(items, kind):
+    result = {}
+    for item in items:
+        if "=" not in item:
+            raise NetlistError(f"{kind} {item!r} is not NAME=VALUE")
+        name, value = item.split("=", 1)
+        result[name] = value
+    return result
+
+
+def main():
+    args = arguments()
+    try:
+        clocks = {name: float(period) for name, period in pairs(args.clock, "clock").items()}
+        resets = pairs(args.reset, "reset")
+        if not clocks:
+            raise NetlistError("no clock given")
+        cells = read_liberty(args.liberty, args.liberty_cache)
+        progress(f"fourstate: reading {args.netlist}, {identify(args.netlist)}")
+        modules = read_netlist(args.netlist)
+        if args.top not in modules:
+            raise NetlistError(f"{args.netlist} holds no module {args.top}")
+        top = modules[args.top]
+        partitions = {}
+        for path in args.partition:
+            progress(f"fourstate: reading {path}, {identify(path)}")
+            partitions.update(read_netlist(path))
+        designs = [Design(module, cells) for module in partitions.values()] + [Design(top, cells, partitions)]
+
+        for name in list(clocks) + list(resets):
+            if top.directions.get(name) != "input":
+                raise NetlistError(f"{args.top} has no input {name}")
+        for name, clock in resets.items():
+            if clock not in clocks:
+                raise NetlistError(f"reset {name} names clock {clock}, which is not given")
+
+        # Control outputs by name
+        exclude = re.compile(args.exclude)
+        watched = [port for port in top.port_order
+                   if top.directions[port] == "output" and CONTROL.search(port) and not exclude.search(port)]
+        if not watched:
+            raise NetlistError(f"{args.top} has no control output")
+        progress(f"fourstate: watching {len(watched)} outputs: {', '.join(watched)}")
+
+        os.makedirs(args.out, exist_ok=True)
+        macros = set()
+        for path in args.model:
+            with open(path) as handle:
+                macros |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+        masters, physical = set(), set()
+        for design in designs:
+            masters |= {i.master for i in design.instances.values() if i.master in cells and i.master not in macros}
+            physical |= design.physical
+        models = os.path.join(args.out, "cells.v")
+        write_models(models, masters, physical, cells, args.kit, four_state=True)
+        progress(f"fourstate: wrote kit models of {len(masters)} cells")
+
+        bench = os.path.join(args.out, "fourstate_tb.sv")
+        write_bench(bench, top, clocks, resets, watched, args.reset_cycles, args.check_cycles)
+        with open(os.path.join(args.out, "files.f"), "w") as handle:
+            for path in [models] + args.model + args.partition + [args.netlist, bench]:
+                handle.write(os.path.abspath(path) + "\n")
+        progress(f"fourstate: wrote {bench} and files.f")
+    except (NetlistError, OSError) as error:
+        print(f"fourstate: FAULT {error}")
+        print("FOURSTATE FAIL: no bench written")
+        return 1
+    return 0
+
+
+def write_bench(path, top, clocks, resets, watched, reset_cycles, check_cycles):
+    fastest = min(clocks, key=clocks.get)
+    hold_ns = max((reset_cycles * clocks[clock] for clock in resets.values()), default=0)
+    lines = ["// Generated by scripts/scan_shift/fourstate_bench.py", "`timescale 1ns/1ps", "module fourstate_tb;"]
+    for name, period in clocks.items():
+        lines.append(f"    reg {name} = 1'b0;")
+        lines.append(f"    always #{period / 2:.4f} {name} = ~{name};")
+    for name in resets:
+        lines.append(f"    reg {name} = 1'b0;")
+    for port in watched:
+        bits = len(top.port_bits(port))
+        lines.append(f"    wire [{bits - 1}:0] {port};")
+    lines += ["    integer unknown [0:%d];" % (len(watched) - 1), "    integer active [0:%d];" % (len(watched) - 1),
+              "    integer cycle;", "    integer index;",
+              "    integer faults = 0;", ""]
+    connections = []
+    for port in top.port_order:
+        bits = len(top.port_bits(port))
+        if port in clocks or port in resets or port in watched:
+            connections.append(f".{port}({port})")
+        elif top.directions[port] == "input":
+            connections.append(f".{port}({bits}'d0)")
+        else:
+            connections.append(f".{port}()")
+    lines.append(f"    {top.name} dut (")
+    lines.append(",\n".join(f"        {item}" for item in connections))
+    lines += ["    );", ""]
+
+    lines.append("    // Release each reset on a falling edge of its clock, after all have been held")
+    lines.append("    initial begin")
+    lines.append(f"        #{hold_ns:.3f};")
+    for name, clock in resets.items():
+        lines.append(f"        @(negedge {clock}) {name} = 1'b1;")
+        lines.append(f'        $display("fourstate: {name} released at %0.3f ns", $realtime);')
+    lines.append("    end")
+    lines.append("")
+
+    lines.append(f"    // Check every control output in the middle of each {fastest} cycle after the releases")
+    lines.append("    initial begin")
+    lines.append(f"        for (index = 0; index < {len(watched)}; index = index + 1) begin")
+    lines.append("            unknown[index] = 0;")
+    lines.append("            active[index] = 0;")
+    lines.append("        end")
+    if resets:
+        lines.append(f"        wait ({' && '.join(resets)});")
+    lines.append(f"        for (cycle = 0; cycle < {check_cycles}; cycle = cycle + 1) begin")
+    lines.append(f"            @(negedge {fastest});")
+    for index, port in enumerate(watched):
+        lines.append(f"            if ($isunknown({port})) begin")
+        lines.append(f"                if (unknown[{index}] == 0)")
+        lines.append(f'                    $display("fourstate: {port} is %b at %0.3f ns", {port}, $realtime);')
+        lines.append(f"                unknown[{index}] = unknown[{index}] + 1;")
+        lines.append(f"            end else if ({port} != 0) begin")
+        lines.append(f"                active[{index}] = active[{index}] + 1;")
+        lines.append("            end")
+    lines.append("            if (cycle % 50 == 49)")
+    lines.append(f'                $display("fourstate: %0d {fastest} cycles checked", cycle + 1);')
+    lines.append("        end")
+    for index, port in enumerate(watched):
+        lines.append(f'        $display("fourstate: {port} unknown in %0d, asserted in %0d of {check_cycles} cycles", unknown[{index}], active[{index}]);')
+        lines.append(f"        if (unknown[{index}] != 0) begin")
+        lines.append("            faults = faults + 1;")
+        lines.append("        end")
+    lines += [
+        "        if (faults != 0) begin",
+        f'            $error("fourstate: %0d of {len(watched)} control outputs unknown after reset", faults);',
+        '            $display("FOURSTATE FAIL");',
+        "        end else begin",
+        f'            $display("fourstate: {len(watched)} control outputs known in all {check_cycles} cycles");',
+        '            $display("FOURSTATE PASS");',
+        "        end",
+        "        $finish;",
+        "    end",
+        "endmodule",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
