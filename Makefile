@@ -301,3 +301,4 @@ model:
 FORCE:
 include ci.mk
 include verify.mk
+include checks.mk
