@@ -36,12 +36,12 @@ set clk_mean [at_mean_arrival clk]
 
 # Requests from the crossbar
 set request_inputs [get_ports {in_valid in_op* in_set* in_tag* in_data* in_mask* in_id*}]
-set_input_delay {*}$clk_mean -max 300 $request_inputs
+set_input_delay {*}$clk_mean -max 400 $request_inputs
 set_input_delay {*}$clk_mean -min 0 $request_inputs
 
 # Credits, completions and debug results to the top
 set response_outputs [get_ports {in_credit done_valid done_id* dbg_valid dbg_data* dbg_status*}]
-set_output_delay {*}$clk_mean -max 300 $response_outputs
+set_output_delay {*}$clk_mean -max 400 $response_outputs
 set_output_delay {*}$clk_mean -min 0 $response_outputs
 
 # Error counting and injection

@@ -168,10 +168,9 @@ the platform's wire figures:
 
 The floorplan puts the bank ports on the edge of each bank that faces the
 directory or the top region, and the crossbar in the top region south of the
-directory. Before the bank's floorplan put its data macros in one row, the
-longest Manhattan route from a crossbar register to a north bank's request
-pins ran up the 12 um channel beside the directory, about 320 um, and every
-partition port took 400 ps:
+directory. The longest Manhattan route from a crossbar register to a north
+bank's request pins runs up the 12 um channel beside the directory, about
+320 um. The top's share of an input is then:
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +202,6 @@ the skew allowance. The output delay is therefore also 400 ps, and the
 partition keeps 246 ps for clock to output and its port buffer, about
 110 ps.
 
-The bank's ports now lie on its east edge above the data row, so a north
-bank's request pins lie between 199.6 and 275.6 um, next to the middle
-channel, and the longest route from a crossbar register in the top region
-is about 180 um. The top's share of a bank request or response is then
-55 ps of clock to output, 144 ps of repeated wire, 10 ps of derate, 30 ps of
-skew and 46 ps of margin, 285 ps, and the bank's requests and responses take
-300 ps. The bank needs that room: on the routed bank with 400 ps budgets
-(the run of the slice-pair floorplan), ``in_valid`` into the input register's
-clock gate missed by 19.4 ps, because the gate is clocked 175 ps before the
-mean of the registers, and ``in_data[264]`` into its input register missed
-by 6.6 ps, since the 67 ps setup of a scan flop at SS and a register clocked
-52 ps early left 80 ps for 90 um of wire. The bank's injection, error-event
-and scan ports run to the register file at the top's south edge and keep
-400 ps.
-
 Three groups differ from this:
 
 * ``rst_n`` comes from the second register of the top's reset pipeline,
@@ -243,7 +227,7 @@ Three groups differ from this:
    * - ``in_valid``, ``in_op``, ``in_set``, ``in_tag``, ``in_data``,
        ``in_mask``, ``in_id``
      - in
-     - 300 ps
+     - 400 ps
      - 5 ns
    * - ``inj_arm``, ``inj_kind``, ``inj_double``, ``inj_bit0``,
        ``inj_bit1``, ``inj_word``
@@ -253,7 +237,7 @@ Three groups differ from this:
    * - ``in_credit``, ``done_valid``, ``done_id``, ``dbg_valid``,
        ``dbg_data``, ``dbg_status``
      - out
-     - 300 ps
+     - 400 ps
      - 5 ns
    * - ``count_ce``, ``count_ue``, ``count_tag``, ``inj_done``
      - out

@@ -30,20 +30,11 @@ input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Injection, error events and scan run to the top's register file at its south edge
-[[timing.port]]
-name = ["inj_*", "count_*", "scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
