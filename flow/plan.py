@@ -200,8 +200,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_if_changed(os.path.join(args.out, "ifr_bank.tcl"),
                      f"set die_width {bank_width}\nset die_height {bank_height}\n")
+    # The keep-out's span along the directory's south edge, in the
+    # directory's own coordinates, which its pins avoid.
+    dir_left = bank_width + side_channel
+    keepout_span = (round(keepout_x - KEEPOUT / 2 - dir_left, 3), round(keepout_x + KEEPOUT / 2 - dir_left, 3))
     write_if_changed(os.path.join(args.out, "ifr_dir.tcl"),
-                     f"set die_width {dir_width}\nset die_height {dir_height}\n")
+                     f"set die_width {dir_width}\nset die_height {dir_height}\n"
+                     f"set keepout_span {{{keepout_span[0]} {keepout_span[1]}}}\n")
     write_if_changed(os.path.join(args.out, "canterbury_ifr.tcl"),
                      f"set die_width {width}\nset die_height {height}\n"
                      f"set middle_channel {middle_channel}\nset side_channel {side_channel}\n"

@@ -69,11 +69,15 @@ foreach inst [concat $half0 $half1] {
     set box [$inst getBBox]
     lappend over_macros [list [expr {double([$box xMin]) / $dbu - 0.5}] [expr {double([$box xMax]) / $dbu + 0.5}]]
 }
+# The south pins also keep off the span of the top's keep-out below the
+# directory, where the top has no wires below M7, so its wires to such pins
+# crowded the 6.8 um between the keep-out and the directory.
+set south_avoid [concat $over_macros [list [list [expr {[lindex $keepout_span 0] - 1.0}] [expr {[lindex $keepout_span 1] + 1.0}]]]]
 set third [expr {$die_width / 3}]
 place_edge_pins $core_ports north M5 1.0 [expr {$die_width - 1.0}] $over_macros
-place_edge_pins $half0_ports south M5 1.0 [expr {$third - 0.5}] $over_macros
-place_edge_pins $shared_ports south M5 [expr {$third + 0.5}] [expr {2 * $third - 0.5}] $over_macros
-place_edge_pins $half1_ports south M5 [expr {2 * $third + 0.5}] [expr {$die_width - 1.0}] $over_macros
+place_edge_pins $half0_ports south M5 1.0 [expr {$third - 0.5}] $south_avoid
+place_edge_pins $shared_ports south M5 [expr {$third + 0.5}] [expr {2 * $third - 0.5}] $south_avoid
+place_edge_pins $half1_ports south M5 [expr {2 * $third + 0.5}] [expr {$die_width - 1.0}] $south_avoid
 check_pins
 
 # Tap cells
