@@ -69,3 +69,6 @@ set_input_delay {*}$clk_mean -max 400 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$clk_mean -max 400 [get_ports scan_out*]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
+# scan_en is held at 0 here, and scan_out runs straight to the top's pins, which are read in shift alone, where the shift mode times them.
+# Setup is cut alone, so that the port keeps its hold check.
+set_false_path -setup -to [get_ports scan_out*]

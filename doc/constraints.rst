@@ -303,8 +303,9 @@ real wires is shown only by flat timing across the hierarchy.
 Exceptions
 ----------
 
-No path inside one clock is a false path or a multicycle path. The only
-exceptions are the mode settings and the bounds on asynchronous paths.
+No functional path inside one clock is a false path or a multicycle path.
+The exceptions are the mode settings, the bounds on asynchronous paths and
+the setup cut on the scan ports in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +322,14 @@ exceptions are the mode settings and the bounds on asynchronous paths.
      - top
      - Selects the reset synchronizers or their bypass
      - Each mode is signed off on its own
+   * - ``set_false_path -setup`` from ``scan_in`` and to ``scan_out``
+     - top ``func``; directory ``func`` (``scan_out`` alone)
+     - ``scan_en`` is held at 0 in ``func``, so no scan flop selects its scan
+       input and ``scan_in`` has no other load, and ``scan_out`` has no
+       reader outside shift (the directory's ``scan_out`` runs straight to
+       the top's pins). Hold stays checked.
+     - By construction, as the reason says; ``shift`` times the same ports
+       with their budgets of 4 and 5 ns
    * - ``set_max_delay 666 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``rst_n`` and ``preset_n``
      - top ``func``

@@ -76,7 +76,8 @@ module ifr_dir (
     wire [7:0]  push_mask;
     wire [95:0] push_payload;
     wire [5:0]  push_index;
-    wire [7:0]  accept;
+    wire [7:0]  accept_if_ready;
+    wire [7:0]  accept_if_waiting;
     wire [11:0] accept_index;
     wire [1:0]  inj_apply;
     wire [1:0]  inj_candidate;
@@ -85,75 +86,79 @@ module ifr_dir (
     ifr_dir_half #(
         .HALF (1'b0)
     ) u_half0 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .in_valid      (h0_valid),
-        .in_op         (h0_op),
-        .in_set        (h0_set),
-        .in_tag        (h0_tag),
-        .in_local      (h0_local),
-        .in_core       (h0_core),
-        .in_id         (h0_id),
-        .credit        (h0_credit),
-        .done_valid    (h0_done_valid),
-        .done_id       (h0_done_id),
-        .clearing      (clearing),
-        .clear_row     (clear_row),
-        .start_credit  (start_credit),
-        .room          (room_first),
-        .push_pending  (push_pending[0]),
-        .push          (push[0]),
-        .push_mask     (push_mask[3:0]),
-        .push_payload  (push_payload[47:0]),
-        .push_index    (push_index[2:0]),
-        .accept        (accept[3:0]),
-        .accept_index  (accept_index),
-        .inj_apply     (inj_apply[0]),
-        .inj_double    (inj_double),
-        .inj_bit0      (inj_bit0),
-        .inj_bit1      (inj_bit1),
-        .inj_candidate (inj_candidate[0]),
-        .inj_written   (inj_written[0]),
-        .count_ce      (count_ce[0]),
-        .count_ue      (count_ue[0])
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .in_valid          (h0_valid),
+        .in_op             (h0_op),
+        .in_set            (h0_set),
+        .in_tag            (h0_tag),
+        .in_local          (h0_local),
+        .in_core           (h0_core),
+        .in_id             (h0_id),
+        .credit            (h0_credit),
+        .done_valid        (h0_done_valid),
+        .done_id           (h0_done_id),
+        .clearing          (clearing),
+        .clear_row         (clear_row),
+        .start_credit      (start_credit),
+        .room              (room_first),
+        .push_pending      (push_pending[0]),
+        .push              (push[0]),
+        .push_mask         (push_mask[3:0]),
+        .push_payload      (push_payload[47:0]),
+        .push_index        (push_index[2:0]),
+        .ready             (core_ready),
+        .accept_if_ready   (accept_if_ready[3:0]),
+        .accept_if_waiting (accept_if_waiting[3:0]),
+        .accept_index      (accept_index),
+        .inj_apply         (inj_apply[0]),
+        .inj_double        (inj_double),
+        .inj_bit0          (inj_bit0),
+        .inj_bit1          (inj_bit1),
+        .inj_candidate     (inj_candidate[0]),
+        .inj_written       (inj_written[0]),
+        .count_ce          (count_ce[0]),
+        .count_ue          (count_ue[0])
     );
 
     ifr_dir_half #(
         .HALF (1'b1)
     ) u_half1 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .in_valid      (h1_valid),
-        .in_op         (h1_op),
-        .in_set        (h1_set),
-        .in_tag        (h1_tag),
-        .in_local      (h1_local),
-        .in_core       (h1_core),
-        .in_id         (h1_id),
-        .credit        (h1_credit),
-        .done_valid    (h1_done_valid),
-        .done_id       (h1_done_id),
-        .clearing      (clearing),
-        .clear_row     (clear_row),
-        .start_credit  (start_credit),
-        .room          (room_second),
-        .push_pending  (push_pending[1]),
-        .push          (push[1]),
-        .push_mask     (push_mask[7:4]),
-        .push_payload  (push_payload[95:48]),
-        .push_index    (push_index[5:3]),
-        .accept        (accept[7:4]),
-        .accept_index  (accept_index),
-        .inj_apply     (inj_apply[1]),
-        .inj_double    (inj_double),
-        .inj_bit0      (inj_bit0),
-        .inj_bit1      (inj_bit1),
-        .inj_candidate (inj_candidate[1]),
-        .inj_written   (inj_written[1]),
-        .count_ce      (count_ce[1]),
-        .count_ue      (count_ue[1])
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .in_valid          (h1_valid),
+        .in_op             (h1_op),
+        .in_set            (h1_set),
+        .in_tag            (h1_tag),
+        .in_local          (h1_local),
+        .in_core           (h1_core),
+        .in_id             (h1_id),
+        .credit            (h1_credit),
+        .done_valid        (h1_done_valid),
+        .done_id           (h1_done_id),
+        .clearing          (clearing),
+        .clear_row         (clear_row),
+        .start_credit      (start_credit),
+        .room              (room_second),
+        .push_pending      (push_pending[1]),
+        .push              (push[1]),
+        .push_mask         (push_mask[7:4]),
+        .push_payload      (push_payload[95:48]),
+        .push_index        (push_index[5:3]),
+        .ready             (core_ready),
+        .accept_if_ready   (accept_if_ready[7:4]),
+        .accept_if_waiting (accept_if_waiting[7:4]),
+        .accept_index      (accept_index),
+        .inj_apply         (inj_apply[1]),
+        .inj_double        (inj_double),
+        .inj_bit0          (inj_bit0),
+        .inj_bit1          (inj_bit1),
+        .inj_candidate     (inj_candidate[1]),
+        .inj_written       (inj_written[1]),
+        .count_ce          (count_ce[1]),
+        .count_ue          (count_ue[1])
     );
 
     // Core queues
@@ -165,7 +170,8 @@ module ifr_dir (
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_core
             wire [2:0]       count;
-            wire             pop;
+            wire             pop_if_ready;
+            wire             pop_if_waiting;
             wire [ENTRY-1:0] port_data;
             wire             push_first = send_invalidate_all | (push[0] & push_mask[c]);
             wire             push_second = push[1] & push_mask[4+c];
@@ -176,23 +182,26 @@ module ifr_dir (
             ifr_dir_core_queue #(
                 .WIDTH (ENTRY)
             ) u_queue (
-                .clk         (clk),
-                .rst_n       (rst_n),
-                .push_first  (push_first),
-                .first_data  (first_data),
-                .push_second (push_second),
-                .second_data (half1_entry),
-                .ready       (core_ready[c]),
-                .enable      (core_enable[c]),
-                .pop         (pop),
-                .port_valid  (core_valid[c]),
-                .port_data   (port_data),
-                .count       (count)
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .push_first     (push_first),
+                .first_data     (first_data),
+                .push_second    (push_second),
+                .second_data    (half1_entry),
+                .ready          (core_ready[c]),
+                .enable         (core_enable[c]),
+                .pop_if_ready   (pop_if_ready),
+                .pop_if_waiting (pop_if_waiting),
+                .port_valid     (core_valid[c]),
+                .port_data      (port_data),
+                .count          (count)
             );
 
             assign core_payload[c*48 +: 48] = port_data[47:0];
-            assign accept[c] = pop & port_data[48];
-            assign accept[4+c] = pop & port_data[49];
+            assign accept_if_ready[c] = pop_if_ready & port_data[48];
+            assign accept_if_ready[4+c] = pop_if_ready & port_data[49];
+            assign accept_if_waiting[c] = pop_if_waiting & port_data[48];
+            assign accept_if_waiting[4+c] = pop_if_waiting & port_data[49];
             assign accept_index[c*3 +: 3] = port_data[52:50];
 
             assign room_first[c] = !count[2];

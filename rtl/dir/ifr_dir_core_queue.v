@@ -11,7 +11,8 @@ module ifr_dir_core_queue #(
     input  wire [WIDTH-1:0] second_data,
     input  wire             ready,
     input  wire             enable,
-    output wire             pop,
+    output wire             pop_if_ready,
+    output wire             pop_if_waiting,
     output reg              port_valid,
     output reg  [WIDTH-1:0] port_data,
     output reg  [2:0]       count
@@ -43,13 +44,31 @@ module ifr_dir_core_queue #(
     wire [3*WIDTH-1:0] entries;
 
     // Pop on acceptance, or at once while the core is disabled
-    assign pop = head_ready & (ready | !enabled);
+    assign pop_if_ready = head_ready;
+    assign pop_if_waiting = head_ready & !enabled;
 
-    // Work out both outcomes ahead of the pop, which comes late from the core
-    wire [2:0]       count_next = pop ? leave_count : stay_count;
-    wire             head_ready_next = pop ? (leave_count != 3'd0) : (stay_count != 3'd0);
+    // Work out both outcomes of the late ready, which then picks one in
+    // front of each register. The kept nets stop synthesis from folding the
+    // ready deep into the cones.
     wire [WIDTH-1:0] following = (count[2] | count[1]) ? entries[behind_head*WIDTH +: WIDTH] : tail_data;
-    wire [WIDTH-1:0] holding = (count == 3'd0) ? tail_data : port_data;
+    wire [1:0]       behind_after = wrap({2'd0, behind_head} + 4'd1);
+
+    (* keep *) wire [2:0]       count_if_ready = pop_if_ready ? leave_count : stay_count;
+    (* keep *) wire [2:0]       count_if_waiting = pop_if_waiting ? leave_count : stay_count;
+    (* keep *) wire             head_ready_if_ready = pop_if_ready ? (leave_count != 3'd0) : (stay_count != 3'd0);
+    (* keep *) wire             head_ready_if_waiting = pop_if_waiting ? (leave_count != 3'd0) : (stay_count != 3'd0);
+    (* keep *) wire             port_valid_if_ready = head_ready_if_ready & enable;
+    (* keep *) wire             port_valid_if_waiting = head_ready_if_waiting & enable;
+    (* keep *) wire [1:0]       behind_if_ready = pop_if_ready ? behind_after : behind_head;
+    (* keep *) wire [1:0]       behind_if_waiting = pop_if_waiting ? behind_after : behind_head;
+
+    // Load the port register when it is empty or its head leaves. Each bit
+    // works out both outcomes beside its register, near the core's pins, and
+    // the ready only picks one.
+    (* keep *) wire             load_if_ready = (count == 3'd0) | pop_if_ready;
+    (* keep *) wire             load_if_waiting = (count == 3'd0) | pop_if_waiting;
+    (* keep *) wire [WIDTH-1:0] data_if_ready = load_if_ready ? following : port_data;
+    (* keep *) wire [WIDTH-1:0] data_if_waiting = load_if_waiting ? following : port_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -58,16 +77,16 @@ module ifr_dir_core_queue #(
             head_ready <= 1'b0;
             port_valid <= 1'b0;
         end else begin
-            behind_head <= pop ? wrap({2'd0, behind_head} + 4'd1) : behind_head;
-            count <= count_next;
-            head_ready <= head_ready_next;
-            port_valid <= head_ready_next & enable;
+            behind_head <= ready ? behind_if_ready : behind_if_waiting;
+            count <= ready ? count_if_ready : count_if_waiting;
+            head_ready <= ready ? head_ready_if_ready : head_ready_if_waiting;
+            port_valid <= ready ? port_valid_if_ready : port_valid_if_waiting;
         end
     end
 
     always @(posedge clk) begin
         enabled <= enable;
-        port_data <= pop ? following : holding;
+        port_data <= ready ? data_if_ready : data_if_waiting;
     end
 
     // Write behind the last entry, the second push one slot further

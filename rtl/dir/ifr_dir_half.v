@@ -31,7 +31,9 @@ module ifr_dir_half #(
     output wire [3:0]   push_mask,
     output wire [47:0]  push_payload,
     output wire [2:0]   push_index,
-    input  wire [3:0]   accept,
+    input  wire [3:0]   ready,
+    input  wire [3:0]   accept_if_ready,
+    input  wire [3:0]   accept_if_waiting,
     input  wire [11:0]  accept_index,
 
     // Errors and injection
@@ -92,7 +94,7 @@ module ifr_dir_half #(
     reg [687:0]    array_data;
     reg            lookup_valid;
     reg            lookup_corrected;
-    reg            lookup_error;
+    reg [3:0]      lookup_pair_error;
     reg [FLIT-1:0] lookup_flit;
     reg [575:0]    lookup_entry;
     reg [111:0]    lookup_syndrome;
@@ -116,6 +118,10 @@ module ifr_dir_half #(
     wire [FLIT-1:0] waiting_flit = queue_empty ? input_flit : queue_head;
     wire [FLIT-1:0] candidate = retry_valid ? retry_flit : waiting_flit;
     wire [7:0]      candidate_set = candidate[9:2];
+
+    // Each pair of macros flags its own syndromes, which keeps the OR of all
+    // sixteen ways out of stage 8.
+    wire lookup_error = |lookup_pair_error;
 
     // Hold behind a flit of the same set that may still write it. Until its
     // syndromes are known, any flit may have an error to write back.
@@ -294,7 +300,10 @@ module ifr_dir_half #(
 
     always @(posedge lookup_clock) begin
         lookup_flit <= replay ? lookup_flit : array_flit;
-        lookup_error <= replay | (|check_syndrome);
+        lookup_pair_error[0] <= replay | (|check_syndrome[27:0]);
+        lookup_pair_error[1] <= replay | (|check_syndrome[55:28]);
+        lookup_pair_error[2] <= replay | (|check_syndrome[83:56]);
+        lookup_pair_error[3] <= replay | (|check_syndrome[111:84]);
         lookup_entry <= check_entry;
         lookup_syndrome <= check_syndrome;
         lookup_match <= check_match;
@@ -356,17 +365,19 @@ module ifr_dir_half #(
     assign inj_candidate = lookup_final & action_write;
 
     ifr_dir_completion_queue u_completion (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .push         (go),
-        .push_id      (lookup_flit[48:44]),
-        .push_pending (action_mask),
-        .tail_index   (push_index),
-        .full         (completion_full),
-        .accept       (accept),
-        .accept_index (accept_index),
-        .done_valid   (done_valid),
-        .done_id      (done_id)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .push              (go),
+        .push_id           (lookup_flit[48:44]),
+        .push_pending      (action_mask),
+        .tail_index        (push_index),
+        .full              (completion_full),
+        .ready             (ready),
+        .accept_if_ready   (accept_if_ready),
+        .accept_if_waiting (accept_if_waiting),
+        .accept_index      (accept_index),
+        .done_valid        (done_valid),
+        .done_id           (done_id)
     );
 
     // Count each access with an error once
