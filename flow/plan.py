@@ -150,8 +150,8 @@ def main():
         bank_height = snap_up(bank_columns_height + band, HEIGHT_STEP)
         bank_width = snap_up(areas["ifr_bank"] / bank_height, WIDTH_STEP)
         height = 2 * bank_height + middle_channel
-        width = ASPECT * height
-        dir_width = width - 2 * bank_width - 2 * CHANNEL
+        width = round(ASPECT * height, 4)
+        dir_width = snap_up(width - 2 * bank_width - 2 * CHANNEL, 0.216)
         if dir_width < dir_columns_width + 5 * 2.0:
             band += HEIGHT_STEP
             continue
@@ -171,10 +171,7 @@ def main():
     # directory takes the width left over on the site grid, so the two
     # channels beside it come out a little under their limit.
     band, bank_width, bank_height, width, height, dir_width, dir_height = best
-    width = round(ASPECT * height, 4)
-    dir_width = snap_up(width - 2 * bank_width - 2 * CHANNEL, 0.216)
     side_channel = round((width - 2 * bank_width - dir_width) / 2, 4)
-    dir_height = snap_up(areas["ifr_dir"] / dir_width, HEIGHT_STEP)
     keepout_x = KEEPOUT_CENTRE[0] * width
     keepout_y = KEEPOUT_CENTRE[1] * height
     region_height = height - dir_height - side_channel

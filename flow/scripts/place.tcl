@@ -61,43 +61,10 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-# Take the buffers off ports whose pins lie over a partition, too. No row
-# lies under such a pin, so legalization moved its buffer to the nearest
-# channel, off the straight wire to the register beyond the partition.
-set margin [expr {2 * [$block getDefUnits]}]
-set covers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend covers [$inst getBBox]
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$bterm getBPins]]} {
-        continue
-    }
-    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set covered 0
-    foreach box $covers {
-        if {$y > [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin} {
-            set covered 1
-        }
-    }
-    if {!$covered} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {[regexp {^(input|output)\d+$} [[$term getInst] getName]]} {
-            lappend direct [[$term getInst] getName]
-        }
-    }
-}
 set direct [lsort -unique $direct]
 if {[llength $direct]} {
     remove_buffers {*}$direct
-    puts "place: [llength $direct] port buffers taken off ports wired to partition pins or over a partition"
+    puts "place: [llength $direct] port buffers taken off ports wired to partition pins"
 }
 
 # Repair slew, capacitance and fanout, which also builds the scan enable's buffer tree
