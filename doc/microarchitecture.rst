@@ -371,6 +371,16 @@ Details of the halves:
 * The same-set hold counts every flit of the set in stages 7 and 8, a flit
   that may write in stage 9 (invalidate, local fill, or any error), and an
   actual write in stage 10.
+* The core ready inputs reach only the last gate in front of each register
+  they affect. Every core queue register works out its next value for both
+  a ready and a waiting core from its own state, and the ready picks one.
+  The completion queue applies a cycle's accepts to its head and its
+  per-entry waiting bits in the next cycle, from registers, so the ready
+  reaches only ``done_valid`` and the last-accept registers in its own
+  cycle. The precomputed outcomes are kept nets, so that synthesis does not
+  fold the ready back into the cones. Completion timing is unchanged.
+* The stage 8 error flag is four registers, one for each pair of macros,
+  which stage 9 joins.
 * Entries are protected by a Hsiao (43,36) code. Data bit ``b`` uses the
   ``b``-th weight-3 column in increasing order, bit 35 uses ``7'h1f``, and
   the check bits are entry bits 42:36, so a zero entry is a valid codeword.
