@@ -52,7 +52,7 @@ repair_design
 read_sdc $::env(SDC)
 
 # Repair setup and hold where they miss
-if {[sta::worst_slack_cmd max] < 0} {
+if {(![info exists repair_setup] || $repair_setup) && [sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }
 if {[sta::worst_slack_cmd min] < 0} {

@@ -29,7 +29,9 @@ report_worst_slack -min -digits 1
 # Repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+if {![info exists repair_setup] || $repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
