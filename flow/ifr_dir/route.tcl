@@ -12,6 +12,8 @@ set hold_margin 6
 # Detailed route
 set drt_iterations 64
 
-# ECO margins on extracted wires, in ps
-set eco_setup_margin 2
+# ECO margins on extracted wires, in ps. Sign-off's own extraction read the
+# routed directory 0.2 ps short on an injection input that the ECO had left
+# at 0.0 ps, so setup keeps 5 ps.
+set eco_setup_margin 5
 set eco_hold_margin 4
