@@ -3,10 +3,10 @@
 SIGNOFF_LEVELS := ifr_bank ifr_dir canterbury_ifr
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function ci-flow ci-early ci-targets
+.PHONY: ci ci-lock ci-function ci-flow ci-early ci-targets ci-verify ci-own
 
 # Run every check that CI holds the design to
-ci: ci-lock ci-function ci-flow ci-early ci-targets
+ci: ci-lock ci-function ci-flow ci-early ci-targets ci-verify ci-own
 	@echo "ci: all checks passed"
 
 # Compare the locked limits with the project's copies
@@ -14,19 +14,19 @@ ci-lock:
 	@echo "ci: lock"
 	signoff lock
 
-# Run the bench and the mutants at every level, each in its own folder
+# Run the bench, the mutants and coverage at every level, each in its own folder
 ci-function: $(foreach level,$(SIGNOFF_LEVELS),ci-function-$(level))
 
 ci-function-%: ci-lock
 	@echo "ci: function $*"
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$*.function
 
 # Build every level through placement, with its pictures, then route as far as each level goes
 # A level that does not reach its routed database must be listed as route_LEVEL in signoff/pending.
 ci-flow:
 	@echo "ci: flow"
 	$(MAKE) -j2 place images
-	-$(MAKE) -j2 -k route VIEW_STAGE_ifr_bank=4_cts
+	-$(MAKE) -j2 -k route
 	@for level in $(SIGNOFF_LEVELS); do \
 	    if [ -f $(BUILD)/$$level/final.def ]; then \
 	        echo "ci: $$level routed"; \
@@ -51,3 +51,16 @@ ci-targets: ci-flow
 	@for level in $(SIGNOFF_LEVELS); do \
 	    python3 scripts/check_targets.py $$level $(BUILD)/$$level/3_place.def || exit 1; \
 	done
+
+# Trace and flush the scan chains, reset each level's last netlist in four
+# states and prove it equal to the RTL, then see each check fail on its bad input
+ci-verify: ci-flow
+	@echo "ci: verify"
+	$(MAKE) verify
+	$(MAKE) verify-cases
+
+# See the project's own sign-off checks fail on their bad inputs
+ci-own: ci-flow
+	@echo "ci: own checks"
+	$(MAKE) own-checks-cases
+	$(MAKE) own-checks-cases-routed
