@@ -42,7 +42,12 @@ def main():
         if not os.path.isfile(lef):
             sys.exit(f"gds: missing {lef}")
     options.lefdef_config.lef_files = lefs
-    options.lefdef_config.macro_resolution_mode = 1
+    # Take no geometry from the LEF views. The standard cells get their own
+    # layouts below, and the SRAMs stay empty black boxes, as the platform's
+    # flow leaves them: their abstracts end a supply rail 24 nm from a signal
+    # pin and draw pins 24 nm wide on M4, which the deck reads as spacing
+    # and width faults at every such pin (M4.S.2, M4.W.5).
+    options.lefdef_config.macro_resolution_mode = 2
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
