@@ -168,10 +168,27 @@ Budgets
        passes through the 20 um band between its rows, at two to three
        times the band's capacity.
      - high
-     - None yet. Six floorplans were tried, the best (the data SRAMs in one
-       south row) still overflows by 11,536 gcell edges. The bank is not
-       routed.
-     - Bank route records and the bank floorplan trials in ``runs/``
+     - The way 0 and way 1 macros of each slice face one channel, and the
+       eight data macros stand in one row 24 um above the south edge, so
+       that no horizontal wire crosses a macro and the channels open at
+       both ends. The bank routes with no router violation (run 26), with
+       little margin at the channel mouths.
+     - Bank route records (runs 24 to 26) and the bank floorplan trials in
+       ``runs/``
+   * - B7
+     - Found at the first global route of the top: the ring port registers,
+       fenced into the ends of the 10.8 um channel between the north and
+       south banks, and the banks' pins put the top's port traffic into
+       that channel (294,919 gcell edges of overflow, 97% of it there).
+     - high
+     - The ring and ack pins lie level with the top region, their wires
+       cross the south banks on M6, the ring registers stand along the
+       region's edges, and the middle channel holds no cells. The first
+       global route after the tree overflowed by 160 tracks; repair after
+       it still overflows between the keep-out and the directory, so the
+       top is not routed.
+     - Top floorplan trials and the top route record (runs 28 to 30) in
+       ``runs/``
 
 Second review
 -------------

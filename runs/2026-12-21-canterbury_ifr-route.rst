@@ -90,3 +90,73 @@ placed to exactly the figures of runs 16 and 14 (bank -1.4 ps, directory
 -8.5 ps in run 19 on the earlier netlist. The worst paths were not read in
 this run; the spread between single top placements seen earlier in the day
 is of the same size.
+
+Runs 28 to 30: the new floorplan through the tree and global route
+------------------------------------------------------------------
+
+With the bank's data row (its pins above the row), the directory's south
+pins off the keep-out's span, the ring pins level with the top region and
+every port buffered, the top was built by ``make final-canterbury_ifr`` at
+eight threads on the routed partitions' views (bank run 26, directory
+run 27).
+
+Run 28 placed it at WNS 0.0 ps and hold +27.9 ps on estimated wires
+(183,748 um2 with the partitions). The tree's mean insertion was 568.4 ps
+at SS, and after the tree setup was -108.2 ps; hold repair took 4,787
+buffers, most of them on scan inputs. The first global route overflowed
+the adjusted capacity by only 160 tracks (tightest area 120%), against
+294,919 gcell edges in run 22.
+
+On the global route's wires, setup fell to -331.7 ps (TNS -87,687 ps), with
+hold -25.0 ps. A scratch session on the tree database listed the worst
+ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Start
+     - Slack (ps)
+     - Wire (ps)
+     - Distance (um)
+   * - ``u_bank3/in_data[174]``
+     - ``u_xbar.g_bank[3].u_bank_register.q[179]``
+     - -328.3
+     - 438.4
+     - 214.7
+   * - ``u_ring_west.requester_local[0]``
+     - ``u_ring_west.u_input_register.q[633]``
+     - -279.4
+     - 350.2
+     - 159.5
+   * - ``u_ring_west.g_entry[1].u_entry_register.q[549]``
+     - ``u_ring_west.u_input_register.q[549]``
+     - -253.2
+     - 508.0
+     - 93.6
+   * - ``u_ring_east.u_input_register.u_gate.u_icg/ENA``
+     - ``ring_e_in_valid``
+     - -108.7
+     - 56.4
+     - 233.8
+
+The first path shows both causes. The crossbar register is clocked at
+699.0 ps, 130 ps after the tree's mean and 150 ps after the bank's own
+registers (224.0 ps at its pin plus 326.1 ps inside), and its QN inverter,
+an ``INVx1``, drives 45 fF at a 529 ps slew. The input register's clock
+gate takes ``ring_e_in_valid`` as its enable, as the bank's does, and is
+clocked ahead of the registers that the 330 ps budget counts from.
+
+Repair after global route inserted 7,725 buffers in 7,038 nets, resized
+7,011 cells and added 4,816 hold buffers; the incremental route then
+overflowed by 17,995 gcell edges and stopped (GRT-0232), up to 316% near
+(346.6, 181.3) um, in the 6.8 um between the keep-out and the directory
+(run 29). Run 30 left out setup repair after global route
+(``repair_setup``); electrical and hold repair alone still left 16,842
+edges, and the route stopped the same way.
+
+The top is therefore not routed. Its clock tree must first put the
+crossbar and ring registers at the partitions' register times, the clock
+gate enables must not come straight from ports, and the long nets need
+drivers sized on global-route wires at placement, before repair buffers
+fit between the keep-out and the directory.

@@ -186,3 +186,87 @@ top's clock tree reads the bank's views from run 16's clock tree stage
      - +13.2 (placement)
      - 30,767
      - not built
+
+Runs 24 to 26: the data row to GDS
+----------------------------------
+
+With the data macros in one row of slice pairs (bank floorplan trials, D8),
+the bank went through the whole flow by ``make final-ifr_bank`` at eight
+threads.
+
+Run 24, with every request and response port at 400 ps outside the bank,
+routed with no violation. Global route overflowed the adjusted capacity by
+126 tracks on 123 gcell edges (all with free tracks), 274 after repair, the
+tightest area at the north mouth of the slice 1 channel (63.8, 103.7 um).
+The tree's insertion delay was 326.1 ps at SS. After the routed ECO, setup
+was -19.4 ps (TNS -26.0 ps) and hold +1.7 ps, on two paths:
+
+.. code-block:: text
+
+   Startpoint: in_valid (input port clocked by clk)
+   Endpoint: u_input_queue.u_input_gate.u_icg
+                         350.3  350.3   clock network delay (propagated)
+                         400.0  750.3 ^ input external delay
+                         174.9  840.9   clock network delay (propagated)
+                         -65.7  755.2   library setup time
+                                -19.4   slack (VIOLATED)
+
+   Startpoint: in_data[264] (input port clocked by clk)
+   Endpoint: u_input_queue.input_flit[264]$_DFF_P_
+        1   23.9  193.4  101.0  859.4 ^ rebuffer631/Y (BUFx2_ASAP7_75t_R)
+                         298.2  964.2   clock network delay (propagated)
+                         -67.3  876.9   library setup time
+                                 -6.6   slack (VIOLATED)
+
+The input register's clock gate takes ``in_valid`` as its enable and is
+clocked 175 ps before the mean of the registers, which the port budget
+counts from, so 400 ps outside leaves it no room at all. ``in_data[264]``
+reaches a register clocked 52 ps early through 90 um of wire.
+
+Run 25 gave the requests and responses 300 ps, which the new pin positions
+allow at the top (``doc/constraints.rst``). The synthesis stamp includes the
+SDC, so the netlist was synthesized again, and the placement differed.
+Global route overflowed by 865 tracks, 1,338 after repair, and detailed
+route stopped at 1,768 violations (DRT-9910) in both mouths of the slice 1
+channel (1,175 of them at the south mouth). Five more trials of the stages
+up to global route, in a scratch folder, gave after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from run 25
+     - Overflow (tracks)
+   * - C1
+     - ``in_valid`` alone at 300 ps; detailed route left 39 violations at
+       (63.3, 24.1), the south mouth of the slice 1 channel
+     - 680
+   * - C2
+     - C1, with the write queue's check bits and controls held under the
+       check-bit macros during global placement
+     - 3,747
+   * - Q1
+     - run 25, with the input queue held beside the ports
+     - 43,654
+   * - Q2
+     - run 25, with routability-driven global placement
+     - 868
+   * - Q3
+     - run 25, with each slice's read registers held in its channel
+     - 16,133
+
+A count of the nets that pass each channel's mouths in C1 gave 491, 1,001,
+638 and 631 nets for slices 0 to 3: the slice 1 channel also held 147
+registers of the write queue's check bits and controls, which serve every
+macro. The channels carry two macros' pins each (about 400 nets once the
+shared write data are counted once), against about 400 tracks at each mouth
+on M3 and M5, so the bank routes only where global placement splits a
+slice's wires evenly between the two mouths. Of about 9,200 hold buffers,
+4,916 drive scan inputs, which the tree's skew between neighbouring chain
+flops requires in shift mode.
+
+Run 26 returned to 400 ps and reproduced run 24 exactly (same netlist and
+placement, no violation). It is the bank of record; the two setup misses
+above stay open in ``signoff/pending``. The routing margin at the channel
+mouths is small: any change of the bank's netlist or constraints must be
+judged by a detailed route.

@@ -29,3 +29,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 21,ifr_dir,final,-68.3,-8924.4,1.7,0,0,28693,2026-12-21-ifr_dir-route.rst
 22,canterbury_ifr,grt,-96.9,-5082.0,-1.2,294919,not run,185524,2026-12-21-canterbury_ifr-route.rst
 23,canterbury_ifr,place,-42.3,-65.9,26.2,not run,not run,184191,2026-12-21-canterbury_ifr-route.rst
+24,ifr_bank,final,-19.4,-26.0,1.7,274,0,21911,2026-12-21-ifr_bank-route.rst
+25,ifr_bank,drt,not kept,not kept,not kept,1338,1768,not kept,2026-12-21-ifr_bank-route.rst
+26,ifr_bank,final,-19.4,-26.0,1.7,274,0,21911,2026-12-21-ifr_bank-route.rst
+27,ifr_dir,final,0.0,0.0,6.1,2,0,28804,2026-12-21-ifr_dir-route.rst
+28,canterbury_ifr,place,0.0,0.0,27.9,not run,not run,183748,2026-12-21-canterbury_ifr-route.rst
+29,canterbury_ifr,grt,-331.7,-87687.4,-25.0,17995,not run,not kept,2026-12-21-canterbury_ifr-route.rst
+30,canterbury_ifr,grt,-331.7,-87687.4,-25.0,16842,not run,not kept,2026-12-21-canterbury_ifr-route.rst
