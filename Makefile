@@ -279,6 +279,8 @@ signoff:
 	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || touch $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) flat || touch $(SIGNOFF_FAILED)
+	$(MAKE) verify || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	@echo "signoff: floorplan and scan targets"
 	@for level in $(LEVELS); do \
 	    python3 scripts/check_targets.py $$level $(BUILD)/$$level/3_place.def || touch $(SIGNOFF_FAILED); \
