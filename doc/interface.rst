@@ -698,7 +698,9 @@ A debug read waits for a cycle in which no flit is issued to its bank, so a
 full-rate stream to that bank delays it until the stream pauses. Each
 read of the three registers makes its own bank access. The access is not
 ordered against flits, so read while no flit is in flight for an exact
-result. A debug read changes no state and counts no error.
+result. A debug read changes no state and counts no error. A word that has
+not been written since power-up returns whatever the macros hold, so
+``DBG_LO``, ``DBG_HI`` and ``DBG_STATUS[2:1]`` are undefined for it.
 
 While the clk domain is in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1178,7 +1178,16 @@ package ifr_ref_pkg;
             bit        expect_error;
             bit        clk_side;
             bit        comparable;
+            bit [63:0] word;
+            bit [2:0]  status;
+            bit        known;
             comparable = model.register_read(addr, clk_reset_view() == 1, expected, expect_error, clk_side);
+            // A word never written since power-up holds whatever the macros held, so its error bits mean nothing
+            if (addr == REG_DBG_STATUS) begin
+                model.debug_word(word, status, known);
+                if (!known)
+                    expected[2:1] = data[2:1];
+            end
             if (clk_side && clk_reset_view() == 2 && error) begin
                 if (data != 0)
                     fail($sformatf("APB read %h failed around a reset with data %h", addr, data));

@@ -1119,7 +1119,7 @@ module ifr_tb;
     endtask
 
     // Two waiting acks and one empty slot: the ack that was ready first takes it
-    task automatic directed_ack_order();
+    task automatic directed_ack_order(int dirn);
         int first_id;
         int second_id;
         for (int d = 0; d < 2; d++) begin
@@ -1127,15 +1127,15 @@ module ifr_tb;
             unrelated_percent[d] = 100;
         end
         wait_cycles(8);
-        first_id = broadcast(EAST, OP_FILL, bank_line(1, 230, 40), 0, 0, int'(stop_id), rng.line_data(), '1, 0);
+        first_id = broadcast(dirn, OP_FILL, bank_line(1, 230, 40), 0, 0, int'(stop_id), rng.line_data(), '1, 0);
         wait_cycles(12);
-        second_id = broadcast(EAST, OP_INVALIDATE, bank_line(2, 231, 41), 0, 0, int'(stop_id), rng.line_data(), '1, 0);
+        second_id = broadcast(dirn, OP_INVALIDATE, bank_line(2, 231, 41), 0, 0, int'(stop_id), rng.line_data(), '1, 0);
         wait_cycles(60);
         if (sb.ack_latency(first_id) >= 0 || sb.ack_latency(second_id) >= 0)
             sb.fail("ack order: an ack left while every slot was busy");
-        unrelated_percent[EAST] = 0;
+        unrelated_percent[dirn] = 0;
         wait_cycles(1);
-        unrelated_percent[EAST] = 100;
+        unrelated_percent[dirn] = 100;
         wait_cycles(12);
         if (sb.ack_latency(first_id) < 0 || sb.ack_latency(second_id) >= 0)
             sb.fail("ack order: the single empty slot did not carry the ack that was ready first");
@@ -1144,6 +1144,90 @@ module ifr_tb;
             unrelated_percent[d] = 0;
         end
         drain("ack order", 2000);
+    endtask
+
+    // The same with the earlier broadcast held by a core, so that the later one, in a higher
+    // tracker entry, is ready first
+    task automatic directed_ack_order_held(int dirn);
+        bit [39:0] line;
+        int        first_id;
+        int        second_id;
+        line = bank_line(3, 232, 42);
+        share_line(line, 4'b0010);
+        for (int d = 0; d < 2; d++) begin
+            own_slots_on[d] = 0;
+            unrelated_percent[d] = 100;
+        end
+        ready_hold[1] = 1;
+        wait_cycles(8);
+        first_id = broadcast(dirn, OP_INVALIDATE, line, 0, 0, int'(stop_id), rng.line_data(), '1, 0);
+        wait_cycles(4);
+        second_id = broadcast(dirn, OP_FILL, line_from_dir(1 - half_of(line), 233, {27'(rng.next()), 4'd3}), 0, 0,
+                              int'(stop_id), rng.line_data(), '1, 0);
+        wait_cycles(40);
+        ready_hold[1] = 0;
+        wait_cycles(40);
+        if (sb.ack_latency(first_id) >= 0 || sb.ack_latency(second_id) >= 0)
+            sb.fail("ack order held: an ack left while every slot was busy");
+        one_empty_slot(dirn);
+        if (sb.ack_latency(second_id) < 0 || sb.ack_latency(first_id) >= 0)
+            sb.fail("ack order held: the single empty slot did not carry the ack that was ready first");
+        for (int d = 0; d < 2; d++) begin
+            own_slots_on[d] = 1;
+            unrelated_percent[d] = 0;
+        end
+        drain("ack order held", 2000);
+    endtask
+
+    // Let one empty slot pass while every other slot is busy, and wait until it has left
+    task automatic one_empty_slot(int dirn);
+        unrelated_percent[dirn] = 0;
+        wait_cycles(1);
+        unrelated_percent[dirn] = 100;
+        wait_cycles(6);
+    endtask
+
+    // Sixteen broadcasts take every tracker entry of a direction. Entry held waits for core 1, the
+    // others leave one per empty slot until only entry 15 is left, and then entry 15, ready first,
+    // must take the next slot ahead of the held entry. The others use the other directory half,
+    // which does not complete behind the held flit.
+    task automatic directed_ack_order_full(int dirn, int held, bit [39:0] shared);
+        int ids [16];
+        int left;
+        for (int d = 0; d < 2; d++) begin
+            own_slots_on[d] = 0;
+            unrelated_percent[d] = 100;
+        end
+        ready_hold[1] = 1;
+        wait_cycles(8);
+        for (int e = 0; e < 16; e++) begin
+            if (e == held)
+                ids[e] = broadcast(dirn, OP_FILL, shared, 0, 0, int'(stop_id), rng.line_data(), '1, 0);
+            else
+                ids[e] = broadcast(dirn, OP_FILL, line_from_dir(1 - half_of(shared), 100 + e, {27'(rng.next()), 4'(e)}),
+                                   0, 0, int'(stop_id), rng.line_data(), '1, e == 15 ? cycle + 24 : 0);
+        end
+        wait_arrival(ids[15], 200);
+        wait_cycles(20);
+        for (int slot = 0; slot < 14; slot++)
+            one_empty_slot(dirn);
+        left = 0;
+        for (int e = 0; e < 16; e++)
+            if (sb.ack_latency(ids[e]) < 0)
+                left++;
+        if (left != 2 || sb.ack_latency(ids[15]) >= 0 || sb.ack_latency(ids[held]) >= 0)
+            sb.fail($sformatf("ack order full: %0d acks waiting after 14 empty slots, not entries %0d and 15",
+                              left, held));
+        ready_hold[1] = 0;
+        wait_cycles(20);
+        one_empty_slot(dirn);
+        if (sb.ack_latency(ids[15]) < 0 || sb.ack_latency(ids[held]) >= 0)
+            sb.fail($sformatf("ack order full: entry 15 did not go ahead of entry %0d", held));
+        for (int d = 0; d < 2; d++) begin
+            own_slots_on[d] = 1;
+            unrelated_percent[d] = 0;
+        end
+        drain("ack order full", 2000);
     endtask
 
     // A disabled core's invalidates are dropped as if accepted
@@ -1178,20 +1262,45 @@ module ifr_tb;
         check_line(line);
     endtask
 
-    // Downstream credits held back: nothing leaves without a credit
-    task automatic directed_receiver_hold();
-        receiver_hold[EAST] = 1;
-        for (int i = 0; i < 24; i++)
-            void'(unicast(EAST, i[1:0], bank_line(i % 4, 200 + i, 100 + i), other_stop(), 0, 0,
+    // Downstream credits held back: nothing leaves without a credit. Each round of 21 flits moves the
+    // forward queue's write position by five, so that over four rounds the buffer entries land in
+    // every slot of the queue while it is backed up.
+    task automatic directed_receiver_hold(int dirn);
+        for (int round = 0; round < 4; round++) begin
+            receiver_hold[dirn] = 1;
+            for (int i = 0; i < 21; i++)
+                void'(unicast(dirn, i[1:0], bank_line(i % 4, 200 + i, 100 + i), other_stop(), 0, 0,
+                              rng.line_data(), rng.word()));
+            wait_cycles(120);
+            if (sb.forward_queue[dirn].size() == 0)
+                sb.fail("receiver hold: every flit left while credits were held");
+            receiver_hold[dirn] = 0;
+            drain("receiver hold", 2000);
+        end
+    endtask
+
+    // Debug reads of both ways while other sets of the same bank take traffic, so that each
+    // read waits a varying number of cycles for its bank
+    task automatic directed_debug_under_traffic();
+        bit [39:0] lines [2];
+        for (int w = 0; w < 2; w++) begin
+            lines[w] = bank_line(2, 19, 940 + w);
+            void'(broadcast(w, OP_FILL, lines[w], 0, 0, int'(stop_id), rng.line_data(), '1, 0));
+            drain("debug set-up", 2000);
+        end
+        sender_gap_percent[EAST] = 50;
+        for (int i = 0; i < 1000; i++)
+            void'(unicast(EAST, OP_INVALIDATE, bank_line(2, 40 + i % 128, 950 + i), int'(stop_id), 0, 0,
                           rng.line_data(), rng.word()));
-        wait_cycles(120);
-        if (sb.forward_queue[EAST].size() == 0)
-            sb.fail("receiver hold: every flit left while credits were held");
-        receiver_hold[EAST] = 0;
-        drain("receiver hold", 2000);
+        for (int i = 0; i < 10; i++)
+            check_debug(2, 19, i % 2, rng.below(8), i % 3 == 0 ? REG_DBG_HI : REG_DBG_LO);
+        $display("directed: debug reads done with %0d flits still queued", send_queue[0].size() + send_queue[1].size());
+        release_backpressure();
+        drain("debug under traffic", 4000);
     endtask
 
     task automatic test_directed();
+        bit [39:0] line;
         wait_ready();
         $display("directed: registers");
         apb_basics();
@@ -1203,6 +1312,9 @@ module ifr_tb;
         directed_directory();
         $display("directed: directory eviction and reuse");
         directed_eviction();
+        $display("directed: every way of a directory set in each half");
+        sweep_directory(0, 45);
+        sweep_directory(1, 210);
         $display("directed: O1 snoop behind a fill");
         directed_o1();
         $display("directed: O1 with the fill behind a held head");
@@ -1225,13 +1337,24 @@ module ifr_tb;
         $display("directed: busy ack ring");
         directed_busy_slots();
         $display("directed: order of waiting acks");
-        directed_ack_order();
+        for (int d = 0; d < 2; d++) begin
+            directed_ack_order(d);
+            directed_ack_order_held(d);
+        end
+        line = bank_line(3, 250, 60);
+        share_line(line, 4'b0010);
+        for (int d = 0; d < 2; d++)
+            for (int held = 0; held < 15; held++)
+                directed_ack_order_full(d, held, line);
         $display("directed: disabled core");
         directed_disabled_core();
         $display("directed: same-cycle tie");
         directed_tie();
         $display("directed: downstream credits held");
-        directed_receiver_hold();
+        directed_receiver_hold(EAST);
+        directed_receiver_hold(WEST);
+        $display("directed: debug reads under traffic to their bank");
+        directed_debug_under_traffic();
         check_counters();
         drain("directed end", 2000);
     endtask
@@ -1369,8 +1492,34 @@ module ifr_tb;
         $display("reset_clk: %s read of %h gave %s", when, addr, error ? "an error" : "data");
     endtask
 
+    // Cycles from rst_n falling until both ack outputs are idle, with a valid slot entering every cycle
+    task automatic reset_arrival(bit mode, output int delay);
+        unrelated_percent[EAST] = 100;
+        unrelated_percent[WEST] = 100;
+        test_mode = mode;
+        wait_cycles(8);
+        rst_drive = 0;
+        wait_cycles(1);
+        delay = 0;
+        while ((ack_e_out_valid || ack_w_out_valid) && delay < 20) begin
+            wait_cycles(1);
+            delay++;
+        end
+
+        // Leave test mode while rst_n is still low, so that the release goes through the synchronizer
+        wait_cycles(4);
+        test_mode = 0;
+        wait_cycles(8);
+        unrelated_percent[EAST] = 0;
+        unrelated_percent[WEST] = 0;
+        rst_drive = 1;
+        wait_ready();
+    endtask
+
     task automatic test_reset_clk();
         int start;
+        int functional_delay;
+        int test_delay;
         wait_ready();
         stim.build_pool(2, 16);
         set_ctrl(5'h1B);
@@ -1453,6 +1602,14 @@ module ifr_tb;
             if (sb.inval_all_count[c] < 2)
                 sb.fail($sformatf("reset_clk: core %0d saw %0d invalidate-alls", c, sb.inval_all_count[c]));
         check_counters();
+
+        // Test mode takes the reset pin past its synchronizer, so the ack outputs stop sooner
+        reset_arrival(0, functional_delay);
+        reset_arrival(1, test_delay);
+        $display("reset_clk: ack outputs idle %0d cycles after rst_n falls, %0d in test mode", functional_delay,
+                 test_delay);
+        if (test_delay >= functional_delay)
+            sb.fail("reset_clk: test mode did not bypass the reset synchronizer");
     endtask
 
     task automatic test_reset_apb();
@@ -1726,6 +1883,15 @@ module ifr_tb;
         ecc_directory(15, 25, 1, 4'b0100);
         set_ctrl(5'h1F);
         check_counters();
+
+        $display("ecc: one arm, one write");
+        for (int unit = 0; unit < 5; unit++)
+            inject_once(unit);
+        $display("ecc: every bit position of the bank words");
+        inject_bank_sweep();
+        $display("ecc: every directory entry of a set in each half");
+        inject_directory_sweep(60);
+        check_counters();
     endtask
 
     // Four fills and one update to one bank, fed from both inputs
@@ -1737,6 +1903,14 @@ module ifr_tb;
         real       rate;
         bit [39:0] targets [$];
         wait_ready();
+
+        // Start from empty sets, which the sweep's sequences assume
+        $display("bank_rate: every set of every bank");
+        sweep_banks(32);
+        $display("bank_rate: write queue of every bank");
+        for (int b = 0; b < 4; b++)
+            sweep_write_queue(b);
+
         groups = 48;
         for (int g = 0; g < groups; g++) begin
             targets.push_back(bank_line(0, 200 + g, g));
@@ -1849,6 +2023,223 @@ module ifr_tb;
             ordering_update_behind_fill(round);
     endtask
 
+    // Read one debug register of one word and compare it with the model
+    task automatic check_debug(int bank, int set, int way, int word, bit [11:0] register);
+        apb_write(REG_DBG_ADDR, {18'd0, bank[1:0], word[2:0], way[0], set[7:0]});
+        apb_check(register);
+    endtask
+
+    // Set sweep of every bank. Each sequence leaves way 0 word 0 depending on every valid,
+    // replacement and tag-copy update of its set. Sets one bit apart run different sequences
+    // (picked by parity), so that a set that also takes its neighbour's updates ends elsewhere.
+    task automatic sweep_banks(int read_step);
+        bit [39:0] lines [4][256][4];
+        bit [1:0]  opcode [2][10];
+        int        line_index [2][10];
+        int        byte_index [2][10];
+        int        dirn;
+        int        variant;
+        int        start;
+        bit [7:0]  set_bits;
+
+        opcode = '{'{OP_FILL, OP_INVALIDATE, OP_FILL, OP_INVALIDATE, OP_FILL, OP_FILL, OP_UPDATE, OP_FILL,
+                     OP_INVALIDATE, OP_FILL},
+                   '{OP_FILL, OP_INVALIDATE, OP_FILL, OP_FILL, OP_FILL, OP_FILL, OP_INVALIDATE, OP_UPDATE,
+                     OP_INVALIDATE, OP_FILL}};
+        line_index = '{'{0, 0, 2, 0, 1, 0, 1, 2, 2, 1},
+                       '{0, 0, 2, 1, 0, 2, 2, 2, 1, 1}};
+        byte_index = '{'{0, 0, 0, 0, 0, 0, 2, 0, 0, 0},
+                       '{0, 0, 0, 0, 0, 0, 0, 3, 0, 0}};
+        for (int b = 0; b < 4; b++)
+            for (int s = 0; s < 256; s++)
+                for (int k = 0; k < 4; k++)
+                    lines[b][s][k] = bank_line(b, s, 1 + k);
+
+        // Stream banks 0 and 2 from the east and 1 and 3 from the west, one step of every set at a time
+        start = cycle;
+        for (int b = 0; b < 4; b++) begin
+            dirn = b % 2;
+            for (int step = 0; step < 10; step++)
+                for (int s = 0; s < 256; s++) begin
+                    set_bits = s[7:0];
+                    variant = int'(^set_bits);
+                    void'(unicast(dirn, opcode[variant][step], lines[b][s][line_index[variant][step]], int'(stop_id),
+                                  0, 0, rng.line_data(), 64'd1 << byte_index[variant][step]));
+                end
+        end
+        drain("bank sweep", 40000);
+        $display("bank_rate: 10240 flits to every set of every bank in %0d cycles", cycle - start);
+
+        // Read back every set of bank 0 and every read_step-th set of the others. A debug read costs
+        // about 150 cycles of APB handshake, which the bench time cannot afford for all 1,024 sets.
+        start = cycle;
+        for (int b = 0; b < 4; b++)
+            for (int s = 0; s < 256; s += (b == 0 ? 1 : read_step))
+                check_debug(b, s, 0, 0, REG_DBG_LO);
+        $display("bank_rate: read back in %0d cycles", cycle - start);
+
+        // Refill and update every set
+        for (int b = 0; b < 4; b++)
+            for (int step = 0; step < 2; step++)
+                for (int s = 0; s < 256; s++)
+                    void'(unicast(b % 2, step == 0 ? OP_FILL : OP_UPDATE, lines[b][s][3], int'(stop_id), 0, 0,
+                                  rng.line_data(), rng.word()));
+        drain("bank sweep update", 20000);
+        check_counters();
+    endtask
+
+    // Updates of five lines in turn keep a line read issuing in most cycles, so that writes wait
+    // in the write queue while the next update of their line arrives
+    task automatic sweep_write_queue(int bank);
+        bit [39:0] lines [5];
+        for (int i = 0; i < 5; i++) begin
+            lines[i] = bank_line(bank, 3 + 37 * i, 700 + i);
+            void'(unicast(bank % 2, OP_FILL, lines[i], int'(stop_id), 0, 0, rng.line_data(), '1));
+        end
+        drain("write queue set-up", 2000);
+        for (int round = 0; round < 8; round++)
+            for (int i = 0; i < 5; i++)
+                void'(unicast(bank % 2, OP_UPDATE, lines[i], int'(stop_id), 0, 0, rng.line_data(), 64'd1 << round));
+        drain("write queue", 2000);
+        for (int i = 0; i < 5; i++) begin
+            check_debug(bank, bank_set_of(lines[i]), sb.model.bank_way_of(lines[i]), 0, REG_DBG_LO);
+            apb_check(REG_DBG_HI);
+        end
+    endtask
+
+    // Fill all sixteen ways of one directory set with every core as sharer, hit every way, then
+    // evict every way in turn
+    task automatic sweep_directory(int half, int set);
+        bit [39:0] lines [16];
+        bit [39:0] newcomer;
+        bit [30:0] tag;
+        bit [3:0]  pick;
+        int        victims;
+        for (int w = 0; w < 16; w++) begin
+            tag = {27'(rng.next()), 4'(w)};
+            lines[w] = line_from_dir(half, set, tag);
+            void'(unicast(half, OP_FILL, lines[w], int'(stop_id), 1, w % 4, rng.line_data(), '1));
+        end
+        for (int c = 1; c < 4; c++)
+            for (int w = 0; w < 16; w++)
+                void'(unicast(half, OP_FILL, lines[w], int'(stop_id), 1, (w + c) % 4, rng.line_data(), '1));
+        drain("directory sweep installs", 4000);
+        for (int w = 0; w < 16; w++)
+            if (sb.model.dir_way_of(lines[w]) != w || sb.model.dir_sharers_of(lines[w]) != 4'hF)
+                sb.fail($sformatf("model: directory sweep line %0d not in way %0d with every sharer", w, w));
+        for (int w = 0; w < 16; w++)
+            void'(unicast(half, OP_FILL, lines[w], int'(stop_id), 0, 0, rng.line_data(), '1));
+        drain("directory sweep hits", 4000);
+
+        victims = sb.model.victims;
+        for (int w = 0; w < 16; w++) begin
+            pick = 4'(rng.next());
+            tag = {23'(rng.next()), pick, pick ^ 4'(w)};
+            newcomer = line_from_dir(half, set, tag);
+            void'(unicast(half, OP_FILL, newcomer, int'(stop_id), 1, w % 4, rng.line_data(), '1));
+            lines[w] = newcomer;
+        end
+        drain("directory sweep evictions", 4000);
+        if (sb.model.victims != victims + 16)
+            sb.fail($sformatf("model: directory sweep evicted %0d ways, not 16", sb.model.victims - victims));
+        for (int w = 0; w < 16; w++)
+            void'(unicast(half, OP_INVALIDATE, lines[w], int'(stop_id), 0, 0, rng.line_data(), '1));
+        drain("directory sweep invalidates", 4000);
+    endtask
+
+    // Arm an injection without the register checks of inject(); the flit that takes it follows at once
+    task automatic arm_injection(int unit, bit kind, bit double, int first, int second, int word);
+        apb_write(REG_INJ_BITS, {13'd0, word[2:0], 1'b0, second[6:0], 1'b0, first[6:0]});
+        apb_write(REG_INJ_CTRL, {26'd0, double, kind, unit[2:0], 1'b1});
+    endtask
+
+    // Wait for the arm bit to clear through the crossing
+    task automatic wait_disarmed();
+        bit [31:0] data;
+        bit        error;
+        for (int i = 0; i < 40; i++) begin
+            apb_read(REG_INJ_CTRL, data, error);
+            if (!data[0])
+                return;
+        end
+        sb.fail("injection still armed after 40 reads");
+    endtask
+
+    // One single-bit error in every bit position of the data words, spread over the banks and
+    // words, each found and counted by an update
+    task automatic inject_bank_sweep();
+        bit [39:0] lines [$];
+        int        bank;
+        int        word;
+        for (int position = 0; position < 72; position++) begin
+            bank = position % 4;
+            word = (position / 4 + position) % 8;
+            lines.push_back(bank_line(bank, 160 + position / 4, 800 + position));
+            arm_injection(bank, 0, 0, position, 0, word);
+            void'(unicast(position % 2, OP_FILL, lines[position], int'(stop_id), 0, 0, rng.line_data(), '1));
+            wait_disarmed();
+        end
+        foreach (lines[i])
+            void'(unicast(i % 2, OP_UPDATE, lines[i], int'(stop_id), 0, 0, rng.line_data(), rng.word()));
+        drain("bank injection sweep", 4000);
+        check_counters();
+    endtask
+
+    // Two single-bit errors in every entry of one set in each half, which together step through every
+    // bit position. After each second error a way eight apart is hit on the corrected replay of the
+    // set, and the way and its macro neighbour are hit again from the repaired macro.
+    task automatic inject_directory_sweep(int set);
+        bit [39:0] lines [2][16];
+        int        position;
+        for (int half = 0; half < 2; half++)
+            for (int w = 0; w < 16; w++) begin
+                lines[half][w] = line_from_dir(half, set, {27'(rng.next()), 4'(w)});
+                position = 16 * half + w;
+                arm_injection(4, 0, 0, position, 0, 0);
+                void'(unicast(half, OP_FILL, lines[half][w], int'(stop_id), 1, w % 4, rng.line_data(), '1));
+                wait_disarmed();
+            end
+        for (int half = 0; half < 2; half++)
+            for (int w = 0; w < 16; w++) begin
+                position = (32 + 16 * half + w) % 43;
+                arm_injection(4, 0, 0, position, 0, 0);
+                void'(unicast(half, OP_FILL, lines[half][w], int'(stop_id), 1, (w + 2) % 4, rng.line_data(), '1));
+                wait_disarmed();
+                void'(unicast(half, OP_FILL, lines[half][(w + 8) % 16], int'(stop_id), 0, 0, rng.line_data(), '1));
+                void'(unicast(half, OP_FILL, lines[half][w], int'(stop_id), 0, 0, rng.line_data(), '1));
+                void'(unicast(half, OP_FILL, lines[half][w ^ 1], int'(stop_id), 0, 0, rng.line_data(), '1));
+            end
+        for (int half = 0; half < 2; half++)
+            for (int w = 0; w < 16; w++)
+                void'(unicast(half, OP_INVALIDATE, lines[half][w], int'(stop_id), 0, 0, rng.line_data(), '1));
+        drain("directory injection sweep", 4000);
+        apb_check(REG_DIR_CE);
+        apb_check(REG_DIR_UE);
+    endtask
+
+    // One arm flips one write, even when several writes follow before the arm bit clears
+    task automatic inject_once(int unit);
+        bit [39:0] lines [8];
+        for (int i = 0; i < 8; i++)
+            if (unit == 4)
+                lines[i] = line_from_dir(i % 2, 20 + i, {27'(rng.next()), 4'(i)});
+            else
+                lines[i] = bank_line(unit, 20 + i, 900 + i);
+        arm_injection(unit, 0, 0, unit == 4 ? 33 : 5, 0, 3);
+        for (int i = 0; i < 8; i++)
+            void'(unicast(EAST, OP_FILL, lines[i], int'(stop_id), 1, i % 4, rng.line_data(), '1));
+        wait_disarmed();
+        drain("injection burst", 2000);
+        for (int i = 0; i < 8; i++)
+            void'(unicast(WEST, unit == 4 ? OP_INVALIDATE : OP_UPDATE, lines[i], int'(stop_id), 0, 0, rng.line_data(),
+                          rng.word()));
+        drain("injection burst lookups", 2000);
+        if (unit == 4)
+            check_list('{REG_DIR_CE, REG_DIR_UE});
+        else
+            check_list('{12'h040 + 12'h010 * unit[11:0], 12'h044 + 12'h010 * unit[11:0]});
+    endtask
+
     // Start-up
     initial begin
         rst_n = 0;
@@ -1901,7 +2292,7 @@ module ifr_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("max_cycles=%d", max_cycles))
-            max_cycles = 80000;
+            max_cycles = 160000;
         rng = new(seed);
         if (test == "random")
             stop_id = 5'(rng.below(28));
