@@ -186,3 +186,29 @@ times at eight threads were about 35 s for placement, 30 s for the tree, 35
 s for global route, 3 minutes for detailed route, 1.5 minutes for the ECO,
 and 3 minutes for fill, views, GDS merge and picture, so about 10 minutes
 from floorplan to GDS.
+
+Runs 27 and 31: the reworked ready paths to GDS
+-----------------------------------------------
+
+The directory's RTL was reworked so that the core ready inputs reach only
+the last gate in front of each register (``doc/microarchitecture.rst``), at
+1% more cells (33,771). On the flow of the time, placement went from WNS
+-71.6 ps and TNS -4,972.6 ps with the old RTL to +31.7 ps and 0 with the new
+one; the worst placed ends are now an SRAM write and injection inputs, not
+the ready paths. The south pins also keep off the span of the top's
+keep-out.
+
+Run 27 (``make final-ifr_dir``, eight threads) routed with no violation; the
+ECO left WNS 0.0 ps and hold +6.1 ps on its own extraction. Sign-off's
+slack check then read -0.2 ps on ``inj_bit1[0]`` into
+``u_half0.write_flip[8]``. Run 31 kept 5 ps of setup margin in the ECO
+(2 ps before); sign-off then read -0.2 ps on another input port path,
+``h0_tag[30]`` into ``u_half0.input_flit[40]``, which the ECO's own
+extraction puts at 0.0 ps or better. That miss stays open.
+
+The first full sign-off run of the directory also failed drc on 340
+M4.S.2 and 126 M4.W.5 markers at the SRAMs' pin edges. They came from the
+GDS merge, which drew the SRAM abstracts' LEF geometry into the macro
+cells: a supply rail ending 24 nm from a signal pin, and 24 nm pins. The
+merge now leaves the SRAMs empty, as the platform's flow does; sign-off
+then traces LVS to their LEF pins, and on the bank drc and lvs both passed.
