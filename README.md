@@ -11,16 +11,17 @@ and one directory partition (`ifr_dir`), 64 SRAM macros in all.
 
 ![Placed top level](doc/images/canterbury_ifr_place.png)
 
-The picture is the placed top (run 13 of `runs/runs.csv`): the four banks in
+The picture is the placed top (run 28 of `runs/runs.csv`): the four banks in
 the corners, the directory at the north, and the top's own logic in the
-region between them, beside the 40 x 40 um keep-out.
+region between them, beside the 40 x 40 um keep-out. The ring port
+registers stand along the region's west and east edges, and the channel
+between the north and south banks holds no cells.
 
-**Status: not signed off.** The design is placed at full size at every level
-and the directory partition is routed to GDS; the bank and the top are not
-routed yet. The bench figures below were measured at commit 6c2abb0, the
-last RTL change; the layout figures come from the runs that each row names,
-which were made from the RTL just before that commit's one-line change to
-the top's index queue.
+**Status: not signed off.** Both partitions are routed to GDS and have a
+full sign-off report; the top is placed and has its clock tree, but does not
+route. The figures below come from the runs that each row names; the layout
+of record was built from commit 747494d's RTL (the bank's RTL is unchanged
+since 6c2abb0), and the bench and sign-off figures from commit fd40fec.
 
 ## Targets and results
 
@@ -29,20 +30,20 @@ the top's index queue.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | placed: bank -1.4 ps (run 16), directory -39.9 ps (run 14's placement), top -42.3 ps (run 23, a clean CI build; -8.5 ps in run 19); routed: directory -68.3 ps (run 21) | `runs/runs.csv` |
-| Hold at FF, 8 ps uncertainty | slack not negative | routed directory +1.7 ps (run 21); bank and top not routed | `runs/runs.csv` |
-| `pclk` | 100 MHz, asynchronous | constrained; the clk and pclk crossings passed the sign-off crossing check on an early top netlist, and the reset entry is open (`signoff/pending`) | `doc/constraints.rst` |
-| Modes | `func`, `shift` | SDC for both at every level; only `func` has been timed | `constraints/` |
-| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; early sign-off passes its sdc, constrained and exceptions checks and the tap rule on every placed level (clean CI build at commit 57b13fa) | `signoff run --early` |
-| SLVT share | at most 35% of cells | 11.5% bank, 11.8% directory, 11.2% top, placed | `runs/cells.txt` |
-| Starting utilization | 63% in both partitions | 62.7% bank, 62.9% directory | `make plan` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank -16.4 ps, routed directory -0.2 ps (sign-off); top -331.7 ps on global-route wires (run 29) | sign-off reports, `runs/runs.csv` |
+| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +3.4 ps, routed directory +6.2 ps (sign-off); top not routed | sign-off reports |
+| `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at both partitions, and the top's reset entry is open (`signoff/pending`) | `doc/constraints.rst` |
+| Modes | `func`, `shift` | both timed at SS, TT and FF in the partitions' sign-off runs; the top not timed after placement | sign-off reports |
+| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst` | `constraints/` |
+| SLVT share | at most 35% of cells | 6.2% bank, 14.0% directory (routed), 8.8% top (placed), 7.9% for the whole block | `make check-slvt` |
+| Starting utilization | 63% in both partitions | 62.7% bank, 63.0% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
-| Layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | set in the flow; the routed directory stays on M1 to M5 | `flow/`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | not run | |
-| Cells | about 270,000 placed | 201,046 synthesized, about 253,000 placed | `runs/cells.txt` |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | top 22 of 30, bank 20 of 30, directory 24 of 30; control logic passes at every level | `signoff/pending` |
-| Coverage | 90% of lines and branches | passes at the top (`signoff run --only coverage` at commit 8277ce3, before the last one-line RTL change); not yet in CI | |
-| Sign-off | SIGNOFF PASS at every level | not run in full; CI runs the lock, design, bench and mutant checks at every level | `signoff/pending` |
+| Layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions routed on M2 to M5 | sign-off `routing` |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions; the project's own split check misses in both (1.9 to 3.7% at an input activity of 0.5); top not routed | sign-off reports, `signoff/pending` |
+| Cells | about 270,000 | 201,317 synthesized; 298,682 in the routed partitions and the placed top, with scan, repair and hold buffers | `make check-slvt` |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | top 29 of 30 (17 of 20), bank 26 of 30 (19 of 20), directory 27 of 30 (16 of 20) | sign-off `mutants`, `--only lock,design,bench,mutants` on the bench of commit 75c70b7 |
+| Coverage | 90% of lines and branches | top 99.76% and 99.25%, bank 100% and 100%, directory 100% and 99.32%, no exclusions | sign-off `coverage`, same bench |
+| Sign-off | SIGNOFF PASS at every level | partitions SIGNOFF OPEN (slack on the pending list); top not routed | `signoff/pending` |
 
 Uncontended latency from the testbench (`+test=latency`), in cycles from the
 flit on the ring input pins to the stop's bit on the ack output pins:
@@ -56,53 +57,73 @@ flit on the ring input pins to the stop's bit on the ack output pins:
 
 Each entry holds for both ring directions.
 
+![Routed bank](doc/images/ifr_bank_route.png)
+
+The routed bank (run 26): eight data macros in one row of four slice pairs,
+the way 0 and way 1 macros of each 128-bit slice facing one channel, and
+the check-bit and tag pairs along the north edge.
+
 ## What is closed and what is open
 
 Closed:
 
-* The specification (`doc/specification.rst`), the interface
-  (`doc/interface.rst`), the microarchitecture and the constraints pages, and
-  the review table (`doc/design_review.rst`) with every finding covered by a
-  test, a run or an open item.
+* The specification, interface, microarchitecture and constraints pages,
+  and the review table (`doc/design_review.rst`) with every finding covered
+  by a test, a run or an open item.
 * Two protocol models (`make model`) with fourteen broken variants, each
   failing on its own counterexample.
-* The full-size RTL of every level (`LANES` = 8), and a testbench of ten runs
-  that passes at every level in the sign-off command's bench check and in the
-  four-state simulator.
-* Synthesis, scan, floorplan, power grid and placement of every level, with
-  the floorplan and scan targets held by `make check` and
-  `scripts/check_targets.py`.
-* The directory partition routed to GDS with no router violation.
+* The full-size RTL of every level (`LANES` = 8) and a ten-run bench that
+  passes at every level, with mutants and coverage at their bars.
+* The bank and the directory routed to GDS with no router violation, and
+  their full sign-off runs: placement, structure, grid, design, crossings,
+  equivalence, bench, electrical, macros, corners, coverage, routing, LVS,
+  DRC, power, IR drop, clocks, SDC and exceptions pass.
+* The netlist checks of every level's last netlist (`make verify`): scan
+  flush through every chain, four-state reset with no unknown control
+  output, and equivalence with the RTL; and the project's own checks
+  (`make own-checks`) for the SLVT share, the latency table, clock arrival
+  at port registers and the IR-drop split.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-* The bank does not route: its two-high macro columns leave a 20 um band for
-  every horizontal wire on M1 to M5. Six floorplans were tried; the best
-  still overflows by 11,536 gcell edges at global route
-  (`runs/2026-12-21-ifr_bank-floorplan-trials.rst`). This goes back to the
-  design review (finding B6).
-* The top does not route: the ring port registers and the banks' pins crowd
-  the 10.8 um middle channel, which overflowed by 294,919 gcell edges
-  (`runs/2026-12-21-canterbury_ifr-route.rst`).
-* Timing: the directory misses setup by 68.3 ps after routing, on the core
-  ready inputs; the top's clock tree left -96.9 ps. Hold is closed only in
-  the directory.
-* Not run yet: the whole sign-off at any level, the `shift` mode, flat
-  timing with extracted parasitics, partition views from routed banks, IR
-  drop, DRC and LVS, equivalence, the scan shift simulation and the
-  four-state check of control outputs after reset as a project script.
-* Mutants: the bench catches 22, 20 and 24 of 30 at the top, the bank and
-  the directory, against a bar of 26. The survivors sit mostly in per-set
-  state of sets that the bench's address pool never touches and in ECC
-  lanes and ways that no injection reaches; a sweep over every set and
-  injections over every lane and way are the next tests.
-* The mutant check reads the RTL through a Verilog writer whose output its
-  simulator got wrong for an indexed part-select on the left of an
-  assignment, so one line of the top's index queue was rewritten in an
-  equivalent form (proved on 47 of 47 points) before any mutant could be
-  drawn.
-* The plan's 270,000 cells were an overestimate at synthesis (201,046); the
-  placed count, with scan, buffers and repair, is about 253,000.
+* The top does not route. The new floorplan took the first global route
+  from 294,919 gcell edges of overflow to 160 tracks, but repair after it
+  (7,725 buffers and 4,816 hold buffers) stops the route between the
+  keep-out and the directory. Setup on global-route wires is -331.7 ps:
+  the top's tree clocks the crossbar and ring registers up to 130 ps after
+  its mean, long nets have weak drivers, and the ring input registers'
+  clock gates are enabled straight from the ring valid pins
+  (`runs/2026-12-21-canterbury_ifr-route.rst`). Flat timing, the top's
+  sign-off and the reset crossing entry wait on it.
+* The bank misses setup by 16.4 ps on `in_valid` into the input register's
+  clock gate, which is clocked 175 ps before the registers that its port
+  budget counts from; a smaller budget would close it, but the bank then
+  did not route. Its routing margin at the channel mouths is small (runs 24
+  to 26 and the trials C1, C2, Q1 to Q3).
+* The directory misses setup by 0.2 ps on an input port path.
+* The project's own IR-drop split check misses in both partitions at an
+  input activity of 0.5 (sign-off's ir check passes on its own workload),
+  and the own clock check finds 99 bank port registers more than 15 ps from
+  the stated insertion.
+* RTL freeze is not declared: the top's ring input registers and the bank's
+  input register take their clock gate enables from ports, which an RTL
+  change should remove.
+* The bank reaches the mutant bar exactly (26 of 30). Single ECC columns
+  of some lanes and ways survive (bank word 7 bit 40 and word 0 bit 33,
+  directory half 0 way 13 bit 9 and way 14 check bit 1, top bank 1 word 5
+  bit 55): every bit position is injected, but not in every lane and way,
+  which would take about 3,300 injections. Four survivors cannot be seen
+  at the ports, each with its reason in the sign-off run's notes. The bench
+  takes 32 to 34 s of sign-off's 40 s, and 38.7 s was seen on a loaded
+  machine.
+* Known weaknesses of the project's checks: the equivalence check treats
+  the RTL's x values (a read past the end of a core queue's entries, case
+  defaults in the register file) as don't-care, and runs the top without
+  its glitch and crossing rule; the scan flush has zero delay; the own IR
+  check draws each partition's power at one node at the top.
+* The plan's 270,000 cells were an overestimate at synthesis (201,317); with
+  scan, repair and about 14,000 hold buffers in the partitions the layout
+  holds 298,682 (routed partitions, placed top, fill and taps left out).
 
 ## Using the repository
 
@@ -112,16 +133,19 @@ simulation and equivalence tools are named, with their versions and the step
 that each runs, in `tools/README.rst`. Verilator, OpenROAD, KLayout and Yosys are
 used as installed, and `make model` needs Rumur (Debian package `rumur`).
 A clean CI build (`.ci/run` in a fresh clone at commit 57b13fa) took about
-40 minutes and passed.
+40 minutes and passed; CI now also routes both partitions and runs the
+netlist checks, and has not been timed from a clean clone since.
 
 | Command | What it does |
 | --- | --- |
-| `make -j4 ci` | The test command: lock check, bench and mutants at every level, the flow through placement and then routing as far as each level goes, early sign-off on every placed level, and the floorplan and scan check (`.ci/run` calls it) |
+| `make -j4 ci` | The test command: lock check, bench, mutants and coverage at every level, the flow through placement and then routing as far as each level goes, early sign-off on every placed level, the floorplan and scan check, the netlist checks and the own checks' bad inputs (`.ci/run` calls it) |
 | `make bench` | Builds the testbench once and runs its ten runs |
 | `make model` | Runs the two protocol models and their broken variants (outside CI) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement of every level |
 | `make route` | Clock tree, routing, ECO and GDS of every level |
-| `make signoff` | Rebuilds every level to GDS and runs the sign-off command and the project's own checks |
+| `make signoff` | Rebuilds every level to GDS and runs the sign-off command, flat timing, the netlist checks and the project's own checks |
+| `make verify` | Scan flush, four-state reset and equivalence of every level's last netlist |
+| `make own-checks` | SLVT share, latency table, clock arrival at port registers and IR-drop split |
 
 `build/` is where every result goes; make it a link to a folder outside the
 checkout. A stage is redone only when the content of its inputs changes.
