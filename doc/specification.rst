@@ -267,20 +267,20 @@ with the SRAMs' 50 ps hold requirement.
      - FF
      - Source
    * - ``ifr_dir``
-     - 292.4
-     - 222.8
-     - 183.3
-     - routed database, run 21
+     - 306.4
+     - 231.7
+     - 189.3
+     - routed database, run 31
    * - ``ifr_bank``
-     - 354.5
-     - 269.3
-     - 220.8
-     - clock tree stage on estimated wires, run 16
+     - 317.2
+     - 241.2
+     - 197.9
+     - routed database, run 26
    * - ``canterbury_ifr`` registers
-     - 639.9
+     - 568.4
      -
      -
-     - clock tree stage, run 22
+     - clock tree stage, run 28
 
 Each partition's timing views carry its insertion delay, and the top's tree
 reads it from them. The top's placement reads the partitions' placed views,
