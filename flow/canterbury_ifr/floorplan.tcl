@@ -42,52 +42,57 @@ set dir_x [expr {$bank_width + $side_channel}]
 set dir_y [expr {$die_height - $dir_height}]
 place_macro -macro_name [[lindex $directory 0] getName] -location [list $dir_x $dir_y] -orientation R0
 
+# Cut the rows across a box in um, keeping their parts on either side
+proc cut_rows {box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] low bottom high top
+    set cut 0
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area yMax] <= $bottom || [$area yMin] >= $top || [$area xMax] <= $low || [$area xMin] >= $high} {
+            continue
+        }
+        set row_site [$row getSite]
+        set site_step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set origin_y [$area yMin]
+        set left_sites [expr {($low - [$area xMin]) / $site_step}]
+        set right_start [expr {[$area xMin] + (($high - [$area xMin] + $site_step - 1) / $site_step) * $site_step}]
+        set right_sites [expr {([$area xMax] - $right_start) / $site_step}]
+        set row_left [$area xMin]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $row_site $row_left $origin_y $orient HORIZONTAL $left_sites $site_step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $row_site $right_start $origin_y $orient HORIZONTAL $right_sites $site_step
+        }
+        incr cut
+    }
+    return $cut
+}
+
 # Middle channel
 # The channel between the north and south banks reaches the side edges, where
 # the ring pins lie over the banks, so legalization put the repair buffers of
-# their nets there, up to 140 um off the straight wire to the registers. It
-# holds no cells and carries wires alone.
+# their nets there, up to 140 um off the straight wire to the registers. Its
+# rows are cut, so that it holds no cells and carries wires alone.
+set cut 0
 foreach left [list 0 [expr {$die_width - $bank_width}]] {
-    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bank_height * $dbu)}] \
-        [expr {round(($left + $bank_width) * $dbu)}] [expr {round(($die_height - $bank_height) * $dbu)}]
+    incr cut [cut_rows [list $left $bank_height [expr {$left + $bank_width}] [expr {$die_height - $bank_height}]]]
 }
+puts "floorplan: middle channel, $cut rows cut"
 
 # Keep-out of the thermal sensor and droop detector
 # No cells, and no wires below M7. The rows across it are cut, so that no tap
 # cell or supply rail lands inside.
-lassign $keepout keep_left keep_bottom keep_right keep_top
 create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5 M6} {
     create_obstruction -region $keepout -layer $layer
 }
-set low [expr {round($keep_left * $dbu)}]
-set high [expr {round($keep_right * $dbu)}]
-set bottom [expr {round($keep_bottom * $dbu)}]
-set top [expr {round($keep_top * $dbu)}]
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $low || [$box xMin] >= $high} {
-        continue
-    }
-    set row_site [$row getSite]
-    set site_step [$row getSpacing]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set origin_y [$box yMin]
-    set left_sites [expr {($low - [$box xMin]) / $site_step}]
-    set right_start [expr {[$box xMin] + (($high - [$box xMin] + $site_step - 1) / $site_step) * $site_step}]
-    set right_sites [expr {([$box xMax] - $right_start) / $site_step}]
-    set row_left [$box xMin]
-    odb::dbRow_destroy $row
-    if {$left_sites > 0} {
-        odb::dbRow_create $block ${name}_west $row_site $row_left $origin_y $orient HORIZONTAL $left_sites $site_step
-    }
-    if {$right_sites > 0} {
-        odb::dbRow_create $block ${name}_east $row_site $right_start $origin_y $orient HORIZONTAL $right_sites $site_step
-    }
-    incr cut
-}
+set cut [cut_rows $keepout]
 puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 
 # Ring port registers
