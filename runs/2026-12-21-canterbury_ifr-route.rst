@@ -160,3 +160,15 @@ crossbar and ring registers at the partitions' register times, the clock
 gate enables must not come straight from ports, and the long nets need
 drivers sized on global-route wires at placement, before repair buffers
 fit between the keep-out and the directory.
+
+Run 32: rows cut in the middle channel
+--------------------------------------
+
+Early sign-off of run 28's placement failed its tap rule: 5.34% of the rows
+lay more than 30 um from a tap (at most 2%), the first at (0, 189) um, in
+the middle channel, whose placement blockage had removed the taps but left
+the rows. The floorplan now cuts those rows as it cuts the ones across the
+keep-out. Placed again (run 32, in a scratch folder with the committed
+scripts at eight threads), the top passed early sign-off (placement,
+constrained, exceptions and sdc), at WNS -11.2 ps and TNS -28.5 ps on
+estimated wires.

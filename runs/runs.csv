@@ -37,3 +37,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 29,canterbury_ifr,grt,-331.7,-87687.4,-25.0,17995,not run,not kept,2026-12-21-canterbury_ifr-route.rst
 30,canterbury_ifr,grt,-331.7,-87687.4,-25.0,16842,not run,not kept,2026-12-21-canterbury_ifr-route.rst
 31,ifr_dir,final,0.0,0.0,6.2,2,0,28804,2026-12-21-ifr_dir-route.rst
+32,canterbury_ifr,place,-11.2,-28.5,27.6,not run,not run,183992,2026-12-21-canterbury_ifr-route.rst
