@@ -30,11 +30,11 @@ since 6c2abb0), and the bench and sign-off figures from commit fd40fec.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank -16.4 ps, routed directory -0.2 ps (sign-off); top -331.7 ps on global-route wires (run 29) | sign-off reports, `runs/runs.csv` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank -16.4 ps, routed directory -0.2 ps (sign-off); top placed -11.2 ps (run 32), -331.7 ps on global-route wires (run 29) | sign-off reports, `runs/runs.csv` |
 | Hold at FF, 8 ps uncertainty | slack not negative | routed bank +3.4 ps, routed directory +6.2 ps (sign-off); top not routed | sign-off reports |
 | `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at both partitions, and the top's reset entry is open (`signoff/pending`) | `doc/constraints.rst` |
 | Modes | `func`, `shift` | both timed at SS, TT and FF in the partitions' sign-off runs; the top not timed after placement | sign-off reports |
-| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst` | `constraints/` |
+| Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst`; early sign-off passes on every placed level (top run 32) | `constraints/`, `signoff run --early` |
 | SLVT share | at most 35% of cells | 6.2% bank, 14.0% directory (routed), 8.8% top (placed), 7.9% for the whole block | `make check-slvt` |
 | Starting utilization | 63% in both partitions | 62.7% bank, 63.0% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
