@@ -26,30 +26,30 @@ while [ $# -gt 0 ]; do
         --budget) budget=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         --) shift; break ;;
-        *) echo "eqcheck: unknown option $1"; exit 2 ;;
+        *) echo "equivalence: unknown option $1"; exit 2 ;;
     esac
 done
 rtl=("$@")
 for name in top netlist stages work; do
     if [ -z "${!name:-}" ]; then
-        echo "eqcheck: --$name is missing"
+        echo "equivalence: --$name is missing"
         exit 2
     fi
 done
 if [ ${#clocks[@]} -eq 0 ] || [ ${#rtl[@]} -eq 0 ]; then
-    echo "eqcheck: no clock or no RTL given"
+    echo "equivalence: no clock or no RTL given"
     exit 2
 fi
 for file in "$netlist" "${rtl[@]}" "${libs[@]}"; do
     if [ ! -s "$file" ]; then
-        echo "eqcheck: missing input $file"
-        echo "EQCHECK FAIL: $top"
+        echo "equivalence: missing input $file"
+        echo "EQUIVALENCE FAIL: $top"
         exit 1
     fi
 done
 if [ ! -d "$stages" ]; then
-    echo "eqcheck: missing synthesis stages $stages"
-    echo "EQCHECK FAIL: $top"
+    echo "equivalence: missing synthesis stages $stages"
+    echo "EQUIVALENCE FAIL: $top"
     exit 1
 fi
 
@@ -60,10 +60,10 @@ work=$(realpath "$work")
 rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
-echo "eqcheck: $top: netlist $netlist, modified $(date -r "$netlist" '+%F %T'), sha256 $(sha256sum < "$netlist" | cut -c1-16)"
+echo "equivalence: $top: netlist $netlist, modified $(date -r "$netlist" '+%F %T'), sha256 $(sha256sum < "$netlist" | cut -c1-16)"
 
 # Write the reference, without the scan outputs that the netlist keeps
-echo "eqcheck: $top: writing the reference from ${#rtl[@]} RTL files"
+echo "equivalence: $top: writing the reference from ${#rtl[@]} RTL files"
 options=(--top "$top" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for lib in "${libs[@]}"; do options+=(--lib "$(realpath "$lib")"); done
 for box in "${blackboxes[@]}"; do options+=(--blackbox "$box"); done
@@ -72,14 +72,14 @@ rtl_paths=()
 for file in "${rtl[@]}"; do rtl_paths+=("$(realpath "$file")"); done
 if ! gatesyn ref "${options[@]}" "${rtl_paths[@]}" > "$work/ref.log" 2>&1; then
     tail -20 "$work/ref.log"
-    echo "EQCHECK FAIL: $top: no reference"
+    echo "EQUIVALENCE FAIL: $top: no reference"
     exit 1
 fi
 if [ ! -e "$work/in/ref.v.boxes" ]; then
     : > "$work/in/ref.v.boxes"
 fi
 if [ -s "$work/in/ref.findings" ]; then
-    echo "eqcheck: reference findings by kind:"
+    echo "equivalence: reference findings by kind:"
     awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c | sed 's/^/eqcheck:   /'
 fi
 
@@ -88,14 +88,14 @@ fi
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
     golden_x=dont_care
-    echo "eqcheck: the RTL leaves values open, so an x of the reference may take any value:"
+    echo "equivalence: the RTL leaves values open, so an x of the reference may take any value:"
     grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings" | sed 's/^/eqcheck:   /'
 fi
 
 # Copy the netlist with the scan outputs made internal, and the synthesis stages as hints
 if [ -n "$scan_out" ]; then
     python3 "$root/scripts/scan_shift/strip_ports.py" --top "$top" --port "$scan_out" \
-        "$(realpath "$netlist")" "$work/in/net.v" || { echo "EQCHECK FAIL: $top"; exit 1; }
+        "$(realpath "$netlist")" "$work/in/net.v" || { echo "EQUIVALENCE FAIL: $top"; exit 1; }
 else
     cp "$(realpath "$netlist")" "$work/in/net.v"
 fi
@@ -139,11 +139,11 @@ for lib in "${libs[@]}"; do lib_paths+=("$(realpath "$lib")"); done
     echo "threads: $threads"
     echo "budget_wall_s: $budget"
 } > "$work/job.yaml"
-echo "eqcheck: $top: job $work/job.yaml"
+echo "equivalence: $top: job $work/job.yaml"
 sed 's/^/eqcheck:   /' "$work/job.yaml" | grep -v liberty_files
 
 # Prove, in the real folder
-echo "eqcheck: $top: proving, at most $budget s"
+echo "equivalence: $top: proving, at most $budget s"
 start=$(date +%s)
 (cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
 status=$?
@@ -158,9 +158,9 @@ case $status in
     5) meaning="the checker could not run" ;;
     *) meaning="unknown exit" ;;
 esac
-echo "eqcheck: $top: exit $status ($meaning) after $seconds s"
+echo "equivalence: $top: exit $status ($meaning) after $seconds s"
 if [ "$status" -ne 0 ]; then
-    echo "EQCHECK FAIL: $top"
+    echo "EQUIVALENCE FAIL: $top"
     exit 1
 fi
-echo "EQCHECK PASS: $top"
+echo "EQUIVALENCE PASS: $top"
