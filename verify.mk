@@ -43,7 +43,7 @@ verify_out = $(or $(VERIFY_OUT),$(BUILD)/$(1)/verify)
 
 SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(VERIFY_LEVELS))
 FOURSTATE_TARGETS := $(addprefix fourstate-,$(VERIFY_LEVELS))
-EQUIVALENCE_TARGETS := $(addprefix eqcheck-,$(VERIFY_LEVELS))
+EQUIVALENCE_TARGETS := $(addprefix equivalence-,$(VERIFY_LEVELS))
 VERIFY_TARGETS := $(SCAN_SHIFT_TARGETS) $(FOURSTATE_TARGETS) $(EQUIVALENCE_TARGETS)
 .PHONY: verify verify-cases $(VERIFY_TARGETS)
 
@@ -86,18 +86,18 @@ $(FOURSTATE_TARGETS): fourstate-%:
 
 # Equivalence with the RTL in functional mode, with scan held off and its
 # outputs left out, SRAMs compared at their pins and partitions as black boxes
-$(EQUIVALENCE_TARGETS): eqcheck-%:
+$(EQUIVALENCE_TARGETS): equivalence-%:
 	@mkdir -p $(call verify_out,$*)
 	@$(LAST_NETLIST); \
 	netlist=$(call verify_netlist,$*); \
-	echo "eqcheck: $* on $$netlist"; \
-	$(EQUIVALENCE) --top $* --netlist $$netlist --stages $(BUILD)/$*/stages --work $(call verify_out,$*)/eqcheck \
+	echo "equivalence: $* on $$netlist"; \
+	$(EQUIVALENCE) --top $* --netlist $$netlist --stages $(BUILD)/$*/stages --work $(call verify_out,$*)/equivalence \
 	    $(addprefix --lib ,$(CELL_LIBS) $(foreach name,$(MACROS_$*),$(ASAP7_DIR)/lib/NLDM/$(name).lib)) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	    $(addprefix --clock ,$(foreach item,$(call verify_clocks,$*),$(firstword $(subst =, ,$(item))))) \
 	    $(addprefix --const ,$(call verify_functional,$*)) \
 	    --scan-out scan_out --budget $(EQUIVALENCE_BUDGET) --threads $(VERIFY_THREADS) \
-	    -- $(RTL_$*) 2>&1 | tee $(call verify_out,$*)/eqcheck.log
+	    -- $(RTL_$*) 2>&1 | tee $(call verify_out,$*)/equivalence.log
 
 # Faulty inputs on the directory, each of which its check must fail
 CASE_LEVEL := ifr_dir
@@ -140,4 +140,4 @@ verify-case-wrong-gate:
 	@$(LAST_NETLIST); mkdir -p $(CASE_OUT); \
 	python3 tests/cases/scan_shift/make_bad.py wrong-gate $$(last_netlist $(CASE_LEVEL)) $(CASE_OUT)/wrong_gate.v --top $(CASE_LEVEL)
 	@$(CASE_RUN) wrong-gate "exit 1 \(not equivalent\)" $(CASE_OUT)/wrong_gate.log \
-	    $(call CASE_MAKE,wrong_gate,$(CASE_OUT)/wrong_gate.v) eqcheck-$(CASE_LEVEL)
+	    $(call CASE_MAKE,wrong_gate,$(CASE_OUT)/wrong_gate.v) equivalence-$(CASE_LEVEL)

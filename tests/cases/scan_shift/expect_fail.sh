@@ -16,7 +16,7 @@ mkdir -p "$(dirname "$log")"
 echo "case $name: running the check on its faulty input"
 "$@" > "$log" 2>&1
 status=$?
-grep -E '^(scan|fourstate|eqcheck|bad): |^(SCAN SHIFT|FOURSTATE|EQCHECK) ' "$log" | tail -8 | sed 's/^/    /'
+grep -E '^(scan|fourstate|equivalence|bad): |^(SCAN SHIFT|FOURSTATE|EQUIVALENCE) ' "$log" | tail -8 | sed 's/^/    /'
 if [ "$status" -eq 0 ]; then
     echo "case $name: FAIL, the check passed"
     exit 1
