@@ -23,7 +23,9 @@ ci-function-%: ci-lock
 
 # Build every level through placement, with its pictures, then route as far as each level goes
 # A level that does not reach its routed database must be listed as route_LEVEL in signoff/pending.
-ci-flow:
+# The layout waits for the bench checks, whose runs take 32 to 34 s of the bench's 40 s limit
+# alone and came within 1.3 s of it on a loaded machine.
+ci-flow: ci-function
 	@echo "ci: flow"
 	$(MAKE) -j2 place images
 	-$(MAKE) -j2 -k route
