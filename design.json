@@ -10,6 +10,7 @@
     "rtl/top/ifr_gated_register.v",
     "rtl/top/ifr_index_queue.v",
     "rtl/top/ifr_order.v",
+    "rtl/top/ifr_port_register.v",
     "rtl/top/ifr_reset.v",
     "rtl/top/ifr_ring_in.v",
     "rtl/top/ifr_tracker.v",

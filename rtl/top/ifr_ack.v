@@ -32,14 +32,14 @@ module ifr_ack (
             slot_valid <= in_valid;
     end
 
-    ifr_gated_register #(
+    // The slot is read only with slot_valid, so the register loads on
+    // every clock and the ack in_valid reaches no clock gate enable
+    ifr_port_register #(
         .WIDTH (64)
     ) u_slot_register (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .load    (in_valid),
-        .d       (in_slot),
-        .q       (slot)
+        .clk (clk),
+        .d   (in_slot),
+        .q   (slot)
     );
 
     // Find the ready acks that may use this slot

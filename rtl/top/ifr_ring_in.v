@@ -55,14 +55,14 @@ module ifr_ring_in (
             input_valid <= in_valid;
     end
 
-    ifr_gated_register #(
+    // The flit is read only with input_valid, so the register loads on
+    // every clock and ring in_valid reaches no clock gate enable
+    ifr_port_register #(
         .WIDTH (640)
     ) u_input_register (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .load    (in_valid),
-        .d       (in_flit),
-        .q       (input_flit)
+        .clk (clk),
+        .d   (in_flit),
+        .q   (input_flit)
     );
 
     // Decide taking and forwarding
