@@ -7,6 +7,11 @@ set cts_cluster_size 30
 set cts_cluster_diameter 50
 set cts_max_skew 25
 
+# Copy each wide register's clock gate near its registers. With one gate for
+# 640 registers the gate stood 124 ps ahead of them and hold repair took
+# 4,787 buffers after the tree (run 28); with copies it took 2,014 (run 33).
+set cts_clone_gates 1
+
 # Repair margins, in ps
 set setup_margin 5
 set hold_margin 6
