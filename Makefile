@@ -35,12 +35,12 @@ SDC_ifr_dir ?= constraints/ifr_dir.func.sdc
 SDC_canterbury_ifr ?= constraints/canterbury_ifr.func.sdc
 
 # Flow scripts by stage
-FLOW_COMMON := flow/platform.tcl flow/scripts/load.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := flow/platform.tcl flow/scripts/load.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl
 PDN_SCRIPTS := flow/scripts/pdn.tcl
-PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan.tcl
+PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan.tcl $(PNR_HOOKS)/place.tcl
 ABSTRACT_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/abstract_timing.tcl
-CTS_SCRIPTS := flow/scripts/cts.tcl
+CTS_SCRIPTS := flow/scripts/cts.tcl $(PNR_HOOKS)/cts.tcl
 GRT_SCRIPTS := flow/scripts/global_route.tcl
 DRT_SCRIPTS := flow/scripts/detail_route.tcl
 ECO_SCRIPTS := flow/scripts/eco.tcl
