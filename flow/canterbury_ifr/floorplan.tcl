@@ -106,18 +106,38 @@ puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 # ack registers stay free, since the ack slot feeds the merge logic beside
 # the trackers in the same cycle, and so do the credit return registers,
 # since 450 ps of credit logic feeds them.
+#
+# Ring and ack pins and the ring fences stay below the keep-out. With the
+# westbound span level with it, the westbound bus and the crossbar's registers
+# for the east banks had to pass the 6.8 um between the keep-out and the
+# directory: 17,995 gcell edges of overflow after repair (run 29), and -433 ps
+# on global-route wires from a crossbar register left of the keep-out whose
+# QN drove 61 fF to bank 3's pins (run 33). Each crossbar register toward a
+# bank is fenced, above the keep-out's lower edge, on the side of its bank's
+# pins: those of the east banks right of the keep-out. Placed so, global
+# route left 27 tracks of overflow and -133 ps before repair (run 34).
 set region_left [expr {$bank_width + $side_channel}]
 set region_right [expr {$die_width - $bank_width - $side_channel}]
 set region_top [expr {$die_height - $dir_height - $side_channel}]
 set fence_width 25.0
+set keepout_bottom [lindex $keepout 1]
+set keepout_right [lindex $keepout 2]
+set ring_top [expr {$keepout_bottom - 1.0}]
+set xbar_bottom [expr {$keepout_bottom + 1.0}]
 set fences [list \
-    west [list $region_left 0 [expr {$region_left + $fence_width}] $region_top] {
+    west [list $region_left 0 [expr {$region_left + $fence_width}] $ring_top] {
         u_ring_east.u_input_register.* u_ring_east.input_valid*
         u_ring_west.u_output_register.* u_ring_west.out_valid* u_ring_west.credit_at_edge*
     } \
-    east [list [expr {$region_right - $fence_width}] 0 $region_right $region_top] {
+    east [list [expr {$region_right - $fence_width}] 0 $region_right $ring_top] {
         u_ring_west.u_input_register.* u_ring_west.input_valid*
         u_ring_east.u_output_register.* u_ring_east.out_valid* u_ring_east.credit_at_edge*
+    } \
+    xbar_west [list $region_left $xbar_bottom [expr {$region_left + 50.0}] $region_top] {
+        u_xbar.g_bank*0*.u_bank_register.* u_xbar.g_bank*2*.u_bank_register.*
+    } \
+    xbar_east [list [expr {$keepout_right + 0.5}] $xbar_bottom $region_right $region_top] {
+        u_xbar.g_bank*1*.u_bank_register.* u_xbar.g_bank*3*.u_bank_register.*
     }]
 foreach {side box patterns} $fences {
     set region [odb::dbRegion_create $block ring_$side]
@@ -156,15 +176,15 @@ foreach {side box patterns} $fences {
 
 # Pins
 # Each side edge takes one ring direction in and the other out, and the ack
-# ring likewise, on M6 over the south banks, level with the top's region so
-# that no wire has to pass the directory. Eastbound traffic lies in the south
-# half of that span on both edges and westbound in the north half, so a
-# pass-through bus crosses the die in a straight line below the keep-out.
+# ring likewise, on M6 over the south banks, below the keep-out's lower edge
+# so that no wire has to pass the directory or the keep-out. Eastbound traffic
+# lies in the south half of that span on both edges and westbound in the
+# north half, so a pass-through bus crosses the die in a straight line.
 set west_south [ports_in_order {ring_e_in_valid ring_e_in_flit ring_e_in_credit ack_e_in_valid ack_e_in_slot}]
 set west_north [ports_in_order {ack_w_out_valid ack_w_out_slot ring_w_out_credit ring_w_out_valid ring_w_out_flit}]
 set east_south [ports_in_order {ring_e_out_valid ring_e_out_flit ring_e_out_credit ack_e_out_valid ack_e_out_slot}]
 set east_north [ports_in_order {ack_w_in_valid ack_w_in_slot ring_w_in_credit ring_w_in_valid ring_w_in_flit}]
-set pin_top [expr {$region_top - 2.0}]
+set pin_top [expr {$keepout_bottom - 2.0}]
 set pin_middle [expr {$pin_top / 2}]
 place_edge_pins $west_south west M6 1.0 [expr {$pin_middle - 0.25}]
 place_edge_pins $west_north west M6 [expr {$pin_middle + 0.25}] $pin_top
