@@ -115,7 +115,10 @@ puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 # QN drove 61 fF to bank 3's pins (run 33). Each crossbar register toward a
 # bank is fenced, above the keep-out's lower edge, on the side of its bank's
 # pins: those of the east banks right of the keep-out. Placed so, global
-# route left 27 tracks of overflow and -133 ps before repair (run 34).
+# route left 27 tracks of overflow and -133 ps before repair (run 34). The
+# crossbar's registers toward the directory's halves go the same way, since
+# half 0's pins lie at its west end and half 1's at its east end, right of
+# the keep-out (-170.2 ps into an unfenced half 1 register, run 34).
 set region_left [expr {$bank_width + $side_channel}]
 set region_right [expr {$die_width - $bank_width - $side_channel}]
 set region_top [expr {$die_height - $dir_height - $side_channel}]
@@ -135,9 +138,11 @@ set fences [list \
     } \
     xbar_west [list $region_left $xbar_bottom [expr {$region_left + 50.0}] $region_top] {
         u_xbar.g_bank*0*.u_bank_register.* u_xbar.g_bank*2*.u_bank_register.*
+        u_xbar.g_half*0*.u_half_register.*
     } \
     xbar_east [list [expr {$keepout_right + 0.5}] $xbar_bottom $region_right $region_top] {
         u_xbar.g_bank*1*.u_bank_register.* u_xbar.g_bank*3*.u_bank_register.*
+        u_xbar.g_half*1*.u_half_register.*
     }]
 foreach {side box patterns} $fences {
     set region [odb::dbRegion_create $block ring_$side]
