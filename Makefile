@@ -144,7 +144,7 @@ $$(B_$(1))/5_2_route.odb: $$(B_$(1))/5_2_route.sha
 
 # ECO on the routed database: the last setup and hold misses on extracted wires
 $$(B_$(1))/6_eco.sha: $$(B_$(1))/5_2_route.odb FORCE
-	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+	@flow/stamp.sh $$@ $$< $$(SDC_$(1)) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(wildcard flow/$(1)/eco.tcl)
 
 $$(B_$(1))/6_eco.odb: $$(B_$(1))/6_eco.sha
 	@echo "eco: $(1)"

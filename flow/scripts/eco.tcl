@@ -12,6 +12,9 @@ read_sdc $::env(SDC)
 source $rc_script
 set_dont_use $layout_dont_use
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl]} {
+    source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+}
 
 # Extract the routed wires and hand them to the timer
 proc extract_wires {spef} {
@@ -51,8 +54,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC)
 
-# Repair setup and hold where they miss
-if {(![info exists repair_setup] || $repair_setup) && [sta::worst_slack_cmd max] < 0} {
+# Repair setup and hold where they miss. A level may leave setup to the
+# stages before detailed routing (eco_repair_setup).
+if {![info exists eco_repair_setup]} {
+    set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
+}
+if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }
 if {[sta::worst_slack_cmd min] < 0} {
