@@ -181,13 +181,17 @@ Budgets
        south banks, and the banks' pins put the top's port traffic into
        that channel (294,919 gcell edges of overflow, 97% of it there).
      - high
-     - The ring and ack pins lie level with the top region, their wires
-       cross the south banks on M6, the ring registers stand along the
-       region's edges, and the middle channel holds no cells. The first
-       global route after the tree overflowed by 160 tracks; repair after
-       it still overflows between the keep-out and the directory, so the
-       top is not routed.
-     - Top floorplan trials and the top route record (runs 28 to 30) in
+     - The ring and ack pins lie below the keep-out on the side edges,
+       their wires cross the south banks on M6, the ring registers stand
+       along the region's edges below the keep-out, each crossbar register
+       toward a partition is fenced on the side of its partition's pins
+       (the east banks' and half 1's right of the keep-out), and the middle
+       channel holds no cells. Global route after repair left 185 tracks
+       over capacity, all with free tracks, and detailed route left no
+       violation (run 38). With the pins level with the top region, repair
+       after global route overflowed between the keep-out and the directory
+       (runs 29, 30 and 35).
+     - Top floorplan trials and the top route record (runs 28 to 38) in
        ``runs/``
 
 Second review

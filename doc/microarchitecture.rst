@@ -38,7 +38,12 @@ Shared wrappers live in ``rtl/common``: ``ifr_sram_256x128`` and
 synchronizer) and ``ifr_reset_sync``. RTL is Verilog-2005 with one module
 per file, named after the module, and synchronous active-low resets. Wide
 registers that load on an enable are clocked through ``ifr_clock_gate``,
-with ``scan_en`` on its test enable.
+with ``scan_en`` on its test enable. The two exceptions are the ring input
+register and the ack slot register at the top's ports
+(``ifr_port_register``), which load on every clock: their payload is read
+only in a cycle whose registered valid is set, and a port valid on a clock
+gate's enable met a gate that the tree clocks ahead of its registers
+(-101.9 ps after the top's clock tree, run 33).
 
 Cycle numbering
 ---------------

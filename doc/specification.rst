@@ -220,11 +220,19 @@ y, centred at 60% of the width and 40% of the height. Its upper edge lies
 a hole. The keep-out holds a placement blockage and routing obstructions on
 M1 to M6.
 
-Ring and ack pins stand on M6 on the west and east edges, level with the top
-region (1 to 167 um), eastbound in the lower half of that span and westbound
-in the upper half, so that their wires cross the south banks on M6 and reach
-the top region without passing the directory. The ring port registers are
-fenced along the top region's west and east edges during global placement.
+Ring and ack pins stand on M6 on the west and east edges, below the
+keep-out's lower edge (1 to 132.66 um), eastbound in the lower half of that
+span and westbound in the upper half, so that their wires cross the south
+banks on M6 and reach the top region without passing the directory or the
+keep-out. The ring port registers are fenced along the top region's west and
+east edges below the keep-out during global placement. Each crossbar
+register toward a bank or a directory half is fenced above the keep-out's
+lower edge on the side of its partition's pins: those of banks 0 and 2 and
+of half 0 along the region's west edge, those of banks 1 and 3 and of half 1
+in the strip between the keep-out and the region's east edge. Pins level with
+the keep-out, and crossbar registers left of it, sent the westbound bus and
+the east banks' buses through the 6.78 um between the keep-out and the
+directory, which global route could not fill (design review finding B7).
 Ports whose pins lie over a partition get no port buffer, and the middle
 channel holds no cells, because no row lies under such a pin and
 legalization had put those buffers in the middle channel, off the straight
@@ -240,9 +248,9 @@ positions are the feed points of the drop analysis.
 
 The side pins of the two ring directions and the two ack directions (1,414
 wires on each edge) run on M6 over the south banks. M6 has 64 nm pitch, so
-the 166 um of edge that they use offers about 2,600 M6 tracks, of which the
-pins take 54% and the grid some of the rest. The pass-through buses cross
-the top region below the keep-out, because M7 runs north-south and no
+the 131.66 um of edge that they use offers about 2,057 M6 tracks, of which
+the pins take 69% and the grid some of the rest. The pass-through buses
+cross the top region below the keep-out, because M7 runs north-south and no
 east-west wire can cross it.
 
 Clocking

@@ -172,3 +172,108 @@ keep-out. Placed again (run 32, in a scratch folder with the committed
 scripts at eight threads), the top passed early sign-off (placement,
 constrained, exceptions and sdc), at WNS -11.2 ps and TNS -28.5 ps on
 estimated wires.
+
+Run 33: copies of the top's clock gates
+---------------------------------------
+
+The clock tree stage ran again on run 32's placement, in a scratch folder
+with the committed scripts at eight threads, with the tree builder allowed to
+copy integrated clock gates near their registers. It made 55 copies; hold
+repair after the tree took 2,014 buffers against 4,787 in run 28, and setup
+after repair was -101.9 ps. A scratch script listed each gate's clock arrival
+against the mean of the registers it clocks: every register of the 640-bit
+ring registers arrived between 597 and 606 ps, but the gates stood 50 to
+118 ps ahead of them. The worst path ran from ``ring_e_in_valid`` into the
+ring input register's gate: the port's 330 ps budget counts from the
+registers' mean, the gate's clock was 141 ps earlier once derated, and the
+gate asked 94 ps of setup, which left 81 ps for 185 um of wire from the pin.
+The ring input and ack slot registers now load on every clock (their payload
+is read only with the registered valid), and the top asks for gate copies.
+
+Run 35: the new netlist on the old floorplan
+--------------------------------------------
+
+Rebuilt by ``make`` on the new netlist (before run 34), the top placed at 0.0 ps and its
+tree at -19.6 ps after repair, but global route read -433.4 ps (TNS
+-87,704.8 ps) before repair, and repair (7,879 buffers, 4,286 hold buffers)
+overflowed by 73,018 and stopped (GRT-0232). A scratch probe wrote the
+failing paths by register with their wire shares. The worst ran from the
+crossbar register toward bank 3, placed at (323.6, 166.4) um left of the
+keep-out: its QN drove 60.8 fF at 789 ps of slew to an inverter right of the
+keep-out (527 ps of wire), because the westbound ring span and the east
+banks' crossbar buses all had to pass the 6.8 um between the keep-out and
+the directory. A second probe read the partitions' clock pins and a sample of
+940 top registers on placement and global-route estimates: the top's
+registers moved 33 ps later on global-route wires and the partitions' pins
+7 to 10 ps, and ``repair_clock_tree`` recovered 28 ps of WNS, so clock
+balance was not the cause.
+
+Run 34: ring pins below the keep-out, crossbar registers fenced
+---------------------------------------------------------------
+
+In a scratch folder, the ring and ack pins moved below the keep-out's lower
+edge (1 to 132.66 um) with the ring fences, and the crossbar registers
+toward banks 0 and 2 were fenced along the region's west edge, those toward
+banks 1 and 3 between the keep-out and the region's east edge, both above
+the keep-out's lower edge. Global route then overflowed by 27 tracks at
+WNS -133.2 ps, and with setup repair after it on again, left 26 tracks over
+capacity (all with free tracks) at -170.2 ps, hold +6.4 ps. The worst end
+was the crossbar register toward directory half 1, whose pins lie at the
+directory's east end, right of the keep-out; both half registers are now
+fenced with the bank registers of their side.
+
+Run 36: detailed route, and the abstracts' obstructions
+-------------------------------------------------------
+
+``make final-canterbury_ifr`` with the half registers fenced reached
+global route at -64.8 ps after repair (66 tracks over capacity, all with
+free tracks) and hold -6.4 ps, and detailed route stopped at 187 violations.
+146 of them were shorts between top wires and the directory's M5
+obstruction at its south pins: the abstract's obstructions stood 0.023 um
+beyond the die's south and north edges, under those pins. The rest lay at
+half 1's pins, 57 of them at every third M5 track in the directory's east
+channel. A scratch run that spread half 1's pins over the channel inside its
+columns (run 37: the directory re-laid with equal slack, the top at 233
+violations, 146 of them the same shorts and the rest at the keep-out's
+south-east corner) was not kept. The abstracts now clip their obstructions
+to the die.
+
+Run 38: the first routed top
+----------------------------
+
+``make final-canterbury_ifr`` at eight threads, with the clipped
+obstructions, on the partitions' routed views (bank run 26, directory
+run 31). The tree's mean insertion was 567.1 ps at SS. Global route read
+-178.2 ps before repair and -86.8 ps (TNS -6,588.8 ps) after it, with hold
++3.7 ps and 185 tracks over the adjusted capacity on 178 gcell edges, all
+with free tracks. Detailed route left no violation.
+
+On extracted wires before the ECO, setup was -93.4 ps and hold -41.9 ps.
+The ECO with setup repair resized 6,639 cells (3,010 of them for another
+threshold voltage alone) and added 2,111 buffers; it tore up 26,575 nets,
+and detailed route still held 200 violations after 64 passes, so the stage
+failed. The top's ECO now mends hold and limits alone: it routed 9,072 nets
+again with no violation, and left setup at -164.3 ps (TNS -18,684.7 ps) and
+hold at -7.0 ps on the top's own extraction. Final fill, the GDS merge with
+both partitions' GDS, and flat timing followed (``make flat``, figures in
+``runs/signoff/``).
+
+The worst setup ends all run from the order unit's issue index registers
+through the crossbar's request multiplexer into the crossbar registers
+toward banks 1 and 3 and half 1, which stand right of the keep-out: the
+multiplexer sits by the order unit, and its output crosses under the
+keep-out on chains of ``BUFx2`` cells (one of them 141.5 ps into 8.7 fF)
+that the ECO's slew repair added. The launch registers are clocked about
+40 ps after the capturing ones.
+
+Runs 39 and 40: two repair trials, not kept
+-------------------------------------------
+
+Run 39 repeated run 38's global route stage, in a scratch folder at six
+threads, with setup repair priced at 20 times its default for speed
+(``set_opt_config -area_per_period 20``): -82.4 ps and TNS -4,453.6 ps
+after repair, against -86.8 ps and -6,588.8 ps, with 206 tracks over
+capacity. Run 40 repeated the ECO on run 38's routed database with setup
+repair limited to threshold-voltage swaps and the wires of swapped cells
+kept: it swapped 17 cells, still routed 8,396 nets again, and left one
+router violation.

@@ -38,3 +38,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 30,canterbury_ifr,grt,-331.7,-87687.4,-25.0,16842,not run,not kept,2026-12-21-canterbury_ifr-route.rst
 31,ifr_dir,final,0.0,0.0,6.2,2,0,28804,2026-12-21-ifr_dir-route.rst
 32,canterbury_ifr,place,-11.2,-28.5,27.6,not run,not run,183992,2026-12-21-canterbury_ifr-route.rst
+33,canterbury_ifr,cts,-101.9,-2873.6,1.2,not run,not run,not kept,2026-12-21-canterbury_ifr-route.rst
+34,canterbury_ifr,grt,-170.2,-14280.7,6.4,26,not run,not kept,2026-12-21-canterbury_ifr-route.rst
+35,canterbury_ifr,grt,-433.4,-87704.8,-13.1,73018,not run,not kept,2026-12-21-canterbury_ifr-route.rst
+36,canterbury_ifr,drt,-64.8,-8127.8,-6.4,66,187,not kept,2026-12-21-canterbury_ifr-route.rst
+37,canterbury_ifr,drt,-210.5,-7803.4,6.3,135,233,not kept,2026-12-21-canterbury_ifr-route.rst
+38,canterbury_ifr,final,-164.3,-18684.7,-7.0,185,0,185493,2026-12-21-canterbury_ifr-route.rst
+39,canterbury_ifr,grt,-82.4,-4453.6,3.7,206,not run,not kept,2026-12-21-canterbury_ifr-route.rst
+40,canterbury_ifr,eco,not kept,not kept,not kept,not run,1,not kept,2026-12-21-canterbury_ifr-route.rst
