@@ -17,6 +17,65 @@ LEVELS = {
 EMPTY_CELLS = re.compile(r"fakeram_.*")
 
 
+def lef_size(path, name):
+    """The SIZE of one macro in a LEF file, in microns."""
+    macro = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro == name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                return float(words[1]), float(words[3].rstrip(";"))
+    sys.exit(f"gds: no SIZE of {name} in {path}")
+
+
+def def_places(path, masters):
+    """Lower-left corners of the components of the given masters, by master, in microns."""
+    places = {master: set() for master in masters}
+    units = None
+    component = re.compile(r"^\s*- (\S+) (\S+)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
+    with open(path) as text:
+        for line in text:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = component.match(line)
+            if match and match.group(2) in places:
+                places[match.group(2)].add((round(int(match.group(3)) / units, 3), round(int(match.group(4)) / units, 3)))
+            if line.startswith("END COMPONENTS"):
+                break
+    return places
+
+
+def place_outlines(top, def_file, sizes):
+    """Put each instance of a sized cell where its DEF component's outline lies.
+
+    KLayout's DEF reader placed the partitions' mirrored and turned copies at
+    their DEF location without the outline's offset: the first routed top had
+    banks 1, 2 and 3 drawn over the die's middle (u_bank2 from y = 10.75 um),
+    which sign-off's lvs found. The SRAMs inside the partitions were placed
+    right. An instance whose outline already lies on a DEF component stays.
+    """
+    places = def_places(def_file, list(sizes))
+    moved = 0
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in sizes:
+            continue
+        width, height = sizes[name]
+        trans = inst.dcplx_trans
+        outline = db.DBox(0, 0, width, height).transformed(trans)
+        if (round(outline.left, 3), round(outline.bottom, 3)) in places[name]:
+            continue
+        if (round(trans.disp.x, 3), round(trans.disp.y, 3)) not in places[name]:
+            sys.exit(f"gds: a {name} at {trans} lies on no component of the DEF")
+        turned = db.DBox(0, 0, width, height).transformed(db.DCplxTrans(1, trans.angle, trans.is_mirror(), 0, 0))
+        inst.dcplx_trans = db.DCplxTrans(1, trans.angle, trans.is_mirror(),
+                                         trans.disp.x - turned.left, trans.disp.y - turned.bottom)
+        moved += 1
+    return moved
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -52,6 +111,12 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
     print(f"gds: read {args.def_file}, top cell {top.name}")
+
+    # Place the partitions and SRAMs by their outlines
+    sizes = {macro: lef_size(os.path.join(platform, "lef", f"{macro}.lef"), macro) for macro in settings["macros"]}
+    sizes.update({p: lef_size(os.path.join(build, p, "abstract", f"{p}.lef"), p) for p in settings["partitions"]})
+    moved = place_outlines(top, args.def_file, sizes)
+    print(f"gds: {moved} partition or SRAM copies moved onto their DEF outlines")
 
     # Put the cells' own layouts in place of their LEF outlines, keeping them
     # as instances. A partition's GDS brings its cells along.
