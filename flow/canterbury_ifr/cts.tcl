@@ -15,3 +15,8 @@ set cts_clone_gates 1
 # Repair margins, in ps
 set setup_margin 5
 set hold_margin 6
+
+# Buffers in series before a partition's clock pin, each some 15 ps at SS,
+# that bring its registers' mean to the mean of the top's registers
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_step 15

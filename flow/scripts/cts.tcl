@@ -142,6 +142,76 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Drive each partition's clock pin early by its stated insertion delay, the
+# mean arrival at its registers, against the mean arrival at this level's own
+# registers. The tree builder balances a partition's latest register (the
+# max_clock_tree_path of its views), which left the partitions' registers 64
+# to 88 ps ahead of the top's registers that face them (run 38, own clock
+# check). Buffers in series before the clock pin make up the difference.
+proc nominal_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set sum 0.0
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL"} {
+            error "cts: no clock reaches [get_full_name $pin]"
+        }
+        set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+    }
+    return [expr {$sum / 2}]
+}
+set partition_insts {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+        lappend partition_insts $inst
+    }
+}
+if {[llength $partition_insts]} {
+    report_worst_slack -max -digits 1
+    set skip [concat $macros $partitions]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $skip} {
+            continue
+        }
+        set sum [expr {$sum + [nominal_arrival $pin]}]
+        incr count
+    }
+    set register_mean [expr {$sum / $count}]
+    puts [format "cts: mean arrival at the %d registers of this level %.1f ps" $count $register_mean]
+    foreach inst $partition_insts {
+        set partition [[$inst getMaster] getName]
+        set handle [open $::env(BUILD_ROOT)/$partition/abstract/$partition.$corner.insertion]
+        set insertion [string trim [read $handle]]
+        close $handle
+        set name [$inst getName]
+        set target [expr {$register_mean - $insertion}]
+        set added 0
+        while {1} {
+            set arrival [nominal_arrival [get_pins $name/clk]]
+            if {$target - $arrival < $partition_delay_step / 2 || $added >= 12} {
+                break
+            }
+            set net [[$inst findITerm clk] getNet]
+            set driver_location {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [pin_centre $iterm] dx dy
+                    set driver_location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+                }
+            }
+            set buffer [insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list $name/clk] \
+                -location $driver_location -buffer_name clkdelay_${name}_$added -net_name clkdelay_${name}_$added]
+            [[$inst findITerm clk] getNet] setSigType CLOCK
+            incr added
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s clock pin at %.1f ps after %d delay buffers, aim %.1f ps (insertion %.1f ps)" \
+            $name $arrival $added $target $insertion]
+    }
+}
 puts "cts: after the tree"
 report_wns -digits 1
 report_tns -digits 1
