@@ -112,7 +112,7 @@ puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 # for the east banks had to pass the 6.8 um between the keep-out and the
 # directory: 17,995 gcell edges of overflow after repair (run 29), and -433 ps
 # on global-route wires from a crossbar register left of the keep-out whose
-# QN drove 61 fF to bank 3's pins (run 33). Each crossbar register toward a
+# QN drove 61 fF to bank 3's pins (run 35). Each crossbar register toward a
 # bank is fenced, above the keep-out's lower edge, on the side of its bank's
 # pins: those of the east banks right of the keep-out. Placed so, global
 # route left 27 tracks of overflow and -133 ps before repair (run 34). The
