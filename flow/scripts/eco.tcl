@@ -115,11 +115,11 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations router violations"
-if {$violations} {
+for {set run 2} {$violations && $run <= 4} {incr run} {
     detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
     set violations [detailed_route_num_drvs]
-    puts "eco: $violations router violations after a second run"
+    puts "eco: $violations router violations after run $run"
 }
 
 # Save before extraction, which drops the router's patches, and stop the
