@@ -5,3 +5,9 @@
 # 2,111 buffers, and the 26,575 nets that it routed again still held 200
 # router violations after 64 passes (run 38).
 set eco_repair_setup 0
+
+# Nor does it repair slew and capacitance. On the top, that repair's BUFx2
+# chains on long wires into the crossbar registers, and the routes of the
+# 7,170 nets that the ECO tore up, took setup from -88.0 to -265.0 ps
+# (run 42); without it the ECO left -88.2 ps and hold -3.6 ps (run 43).
+set eco_repair_design 0

@@ -49,10 +49,13 @@ global_route -start_incremental
 
 # Repair slew and capacitance with the scan enable free. Its case analysis
 # hides the enable tree from repair, and sign-off checks that tree's slews
-# in both modes (412 ps against 320 on the routed directory).
-unset_case_analysis [get_ports scan_en]
-repair_design
-read_sdc $::env(SDC)
+# in both modes (412 ps against 320 on the routed directory). A level may
+# leave this repair to the stages before detailed routing (eco_repair_design).
+if {![info exists eco_repair_design] || $eco_repair_design} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_sdc $::env(SDC)
+}
 
 # Repair setup and hold where they miss. A level may leave setup to the
 # stages before detailed routing (eco_repair_setup).
