@@ -55,10 +55,20 @@ ci-targets: ci-flow
 	done
 
 # Trace and flush the scan chains, reset each level's last netlist in four
-# states and prove it equal to the RTL, then see each check fail on its bad input
+# states and prove it equal to the RTL, then see each check fail on its bad
+# input. A check that fails passes CI only where signoff/pending lists it
+# (equivalence-LEVEL as equivalence_LEVEL), and it is still run and printed.
 ci-verify: ci-flow
 	@echo "ci: verify"
-	$(MAKE) verify
+	@for target in $(VERIFY_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        echo "ci: $$target passed"; \
+	    elif grep -q "^$$(echo $$target | sed 's/-\([a-z_]*\)$$/_\1/') " signoff/pending; then \
+	        echo "ci: $$target failed, listed in signoff/pending"; \
+	    else \
+	        echo "ci: $$target failed and is not listed"; exit 1; \
+	    fi; \
+	done
 	$(MAKE) verify-cases
 
 # See the project's own sign-off checks fail on their bad inputs

@@ -258,7 +258,12 @@ Clocking
 
 Each partition's tree is built to its own insertion delay, which its timing
 views carry, and the top's tree drives each partition's ``clk`` pin early by
-that delay, so that registers on both sides of a boundary are balanced.
+that delay, so that registers on both sides of a boundary are balanced. The
+tree builder balances a partition's latest register (the
+``max_clock_tree_path`` of its views) rather than its mean, which left the
+partitions' registers 64 to 88 ps ahead of the top's (run 38); after the tree,
+delay buffers before each partition's ``clk`` pin bring the partition's mean
+to the mean of the top's registers.
 SRAM clock pins are taken off the tree builder's macro tree, and each SRAM
 gets its own copy of the nearest ungated register leaf buffer, driven from
 that buffer's input and placed beside the SRAM's clock pin, so that the SRAM
@@ -285,12 +290,25 @@ with the SRAMs' 50 ps hold requirement.
      - 197.9
      - routed database, run 26
    * - ``canterbury_ifr`` registers
-     - 568.4
+     - 567.1
      -
      -
-     - clock tree stage, run 28
+     - clock tree stage, run 43
 
 Each partition's timing views carry its insertion delay, and the top's tree
 reads it from them. The top's placement reads the partitions' placed views,
 and its clock tree and sign-off their routed views, each corner written in a
 session of its own from an SDC without driving cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 94ab875, whose change loads the ring input and
+ack slot registers on every clock (a port valid had reached a clock gate's
+enable, -101.9 ps after the top's clock tree, run 33). Every level has been
+routed from that RTL. A later RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit. The bank's input
+register keeps its clock gate on ``in_valid``: loading it on every clock
+was tried, and moved the bank's worst setup end to its request inputs at
+-22.8 ps on 75 ends (run 44), against -16.4 ps on 3 ends with the gate.
+

@@ -277,3 +277,28 @@ capacity. Run 40 repeated the ECO on run 38's routed database with setup
 repair limited to threshold-voltage swaps and the wires of swapped cells
 kept: it swapped 17 cells, still routed 8,396 nets again, and left one
 router violation.
+
+Runs 41 to 43: partitions' clocks aligned, and the ECO
+------------------------------------------------------
+
+The own clock check on run 38 found the partitions' registers 64 to 88 ps
+ahead of the top registers that face them: the tree builder balances a
+partition's latest register (``max_clock_tree_path``), not its mean. The
+clock tree stage now puts delay buffers before each partition's clock pin
+until the pin stands its stated insertion delay ahead of the mean of the
+top's registers (two buffers each; the banks' pins within 3.5 ps of their
+aim and the directory's 15.1 ps past it). Run 41 (``make``, eight
+threads): global route -72.4 ps (TNS -3,080.3 ps) after repair, against
+-86.8 ps, hold +6.3 ps. Detailed route left six V6 spacing faults at ring
+pins on the die's west edge, where the pins use 69% of the M6 tracks and
+the router called for fewer wires over bank 0; a second run cleared them,
+and detailed route now runs again where violations remain. On extracted
+wires before the ECO, setup was -88.0 ps and hold -19.4 ps.
+
+The ECO, mending hold and slew, routed 7,170 nets again and left one such
+fault after a second run; a trial of the ECO stage alone (run 42) cleared
+it on a third run, but setup fell to -265.0 ps: the slew repair had put
+``BUFx2`` chains on long wires into the crossbar registers (one stage
+248.5 ps). Run 43, the same ECO without slew repair (a trial at six
+threads), routed 6,056 nets with no violation and left setup at -88.2 ps
+(TNS -10,596.7 ps) and hold at -3.6 ps. The top's ECO now mends hold alone.

@@ -270,3 +270,22 @@ placement, no violation). It is the bank of record; the two setup misses
 above stay open in ``signoff/pending``. The routing margin at the channel
 mouths is small: any change of the bank's netlist or constraints must be
 judged by a detailed route.
+
+Run 44: the input register loaded on every clock (trial, not kept)
+------------------------------------------------------------------
+
+In a scratch worktree and build folder at four threads, the bank's input
+flit register was loaded on every clock instead of through a clock gate on
+``in_valid`` (the queue reads the flit only with ``input_valid`` set), to
+take ``in_valid`` off the gate's enable that the bank's setup miss ends on.
+The bench passed its ten runs and sign-off's bench and coverage checks
+passed, but its mutants check, which draws its mutants from the changed RTL,
+caught 24 of 30 (80%, against a bar of 85%): the bank reaches the mutant
+bar with little margin, and another draw can miss it. The bank routed with no router violation, and the ECO left setup at
+-20.9 ps (TNS -117.5 ps) and hold +3.1 ps on its own extraction, against
+-19.4 ps in run 26. Sign-off's slack check on it read -22.8 ps on 75 ends,
+``in_mask[2]`` into ``u_input_queue.input_flit[514]`` through three hold
+buffers and a ``BUFx2`` port buffer 90 um from its register, against
+-16.4 ps on 3 ends with the gate. The change was not kept. Two ECO variants
+that sized up port buffers on failing paths (before and after hold repair)
+left -20.6 and -19.9 ps; they were not kept either.

@@ -46,3 +46,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 38,canterbury_ifr,final,-164.3,-18684.7,-7.0,185,0,185493,2026-12-21-canterbury_ifr-route.rst
 39,canterbury_ifr,grt,-82.4,-4453.6,3.7,206,not run,not kept,2026-12-21-canterbury_ifr-route.rst
 40,canterbury_ifr,eco,not kept,not kept,not kept,not run,1,not kept,2026-12-21-canterbury_ifr-route.rst
+41,canterbury_ifr,eco,-88.0,-10355.3,-19.4,14,1,not kept,2026-12-21-canterbury_ifr-route.rst
+42,canterbury_ifr,eco,-265.0,-25182.6,5.6,14,0,not kept,2026-12-21-canterbury_ifr-route.rst
+43,canterbury_ifr,final,-88.2,-10596.7,-3.6,14,0,185085,2026-12-21-canterbury_ifr-route.rst
+44,ifr_bank,final,-20.9,-117.5,3.1,45,0,not kept,2026-12-21-ifr_bank-route.rst
