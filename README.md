@@ -26,7 +26,8 @@ violation. The partitions have full sign-off reports and read SIGNOFF OPEN
 on their setup slack. The top's sign-off run was stopped during drc after
 84 minutes, so it has no verdict: of the checks that had reported, slack
 and electrical fail (both on the pending list), power and ir stopped on a
-configuration error since mended, and the other fourteen pass. The layout of record was
+configuration error since mended, and the other fourteen pass; power, ir,
+grid and macros then passed in runs of their own. The layout of record was
 built at commit f421613 (RTL frozen at 94ab875); the partitions'
 sign-off figures come from commit fd40fec, whose partition layouts the
 later commits rebuild with the same timing views byte for byte, and the top's from commit f421613 (`runs/signoff/`).
@@ -47,7 +48,7 @@ later commits rebuild with the same timing views byte for byte, and the top's fr
 | Starting utilization | 63% in both partitions | 62.7% bank, 63.0% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
 | Layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions routed on M2 to M5, the top on M2 to M7 | sign-off `routing` |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions, and was not judged at the top; the project's own split check misses in both partitions (bank 1.90% VDD and 2.03% VSS, directory 2.86% and 2.51% at an input activity of 0.5, on run 43's top vias), top 6.27% over its own cells and 11.2 to 16.3% at the partitions, each drawn at one node (own check) | sign-off reports, `signoff/pending` |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions, and at the top at 1.89% (13.2 mV) with the partitions drawing no power, which leaves it optimistic; the project's own split check misses in both partitions (bank 1.90% VDD and 2.03% VSS, directory 2.86% and 2.51% at an input activity of 0.5, on run 43's top vias), top 6.27% over its own cells and 11.2 to 16.3% at the partitions, each drawn at one node (own check) | sign-off reports, `signoff/pending` |
 | Cells | about 270,000 | 201,317 synthesized; 310,004 in the routed layout of every level, with scan, repair and hold buffers (fill and taps left out) | `make check-slvt` |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | top 29 of 30 (17 of 20) on the frozen RTL, bank 26 of 30 (19 of 20), directory 27 of 30 (16 of 20) | sign-off `mutants`: the top's on the RTL of commit 94ab875, the partitions' on the bench of commit 75c70b7 |
 | Coverage | 90% of lines and branches | top 99.76% and 99.25%, bank 100% and 100%, directory 100% and 99.32%, no exclusions | sign-off `coverage`, same bench |
@@ -88,7 +89,9 @@ Closed:
 * Full sign-off runs of both partitions in both modes, which pass all but
   slack. At the top, lock, size, structure, design, placement, equivalence,
   coverage, bench, rtl, crossings, gatesim, lvs, parasitics and corners
-  pass in a run that was stopped during drc.
+  pass in a run that was stopped during drc, and power, ir, grid and
+  macros pass in runs of their own (`runs/signoff/canterbury_ifr.txt`);
+  a run of routing and clocks was stopped before they reported.
 * Flat timing across the hierarchy at SS and FF in both modes, every
   partition copy read with its own parasitics (`make flat`,
   `runs/flat_timing.txt`).
@@ -111,8 +114,12 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   off. The top's drc did not finish: the 79 of 453 windows traced held
   89,636 markers, most of them via enclosure rules, not looked into; routing,
   grid, macros, clocks, sdc, constrained, exceptions, mutants, faults,
-  levels and goals did not report, and power and ir stopped on the SRAM
-  entries of the top's power table, since removed.
+  levels and goals did not report in that run. power and ir, which had
+  stopped on the SRAM entries of the top's power table, pass in a run of
+  their own (84.5 mW, 1.89% drop), but the partitions drew no power there:
+  sign-off takes a partition's power only from its views or the power
+  table, which name none, so the top's drop leaves out the partitions'
+  542 mW.
 * The top's clock tree puts the partitions' clock pins early by their
   stated insertion delays on placement estimates; on routed wires the top's
   registers moved 34 ps later, so the top registers that face the
