@@ -107,10 +107,13 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # Reset pins
-# rst_n and preset_n are asynchronous and reach only the first stage of their synchronizers while test_mode is 0.
-# Bound them to one clk period, the longest bound that the specification allows, and drop hold, which has no meaning for them.
-set_max_delay 666 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
-set_false_path -hold -from [get_ports {rst_n preset_n}]
+# rst_n and preset_n reach only the first stage of their synchronizers while test_mode is 0. They get the budget of any
+# other port against the clock of their synchronizer, as in the shift mode, where the tester drives them against the
+# clocks. Their hold is then repaired in the flow, which reads this mode alone (-50.3 ps on rst_n in shift, run 43).
+set_input_delay {*}$clk_mean -max 330 [get_ports rst_n]
+set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
+set_input_delay {*}$pclk_mean -max 330 [get_ports preset_n]
+set_input_delay {*}$pclk_mean -min 0 [get_ports preset_n]
 
 # Crossings between clk and pclk
 # Every clk to pclk path ends in a synchronizer first stage or in a register whose enable comes from one, as the crossings

@@ -112,12 +112,12 @@ The top-level budgets are the specification's.
      - 330 ps
      - 4 ns
    * - ``rst_n``
-     - ``clk`` in ``shift``
-     - asynchronous
+     - ``clk``
+     - 330 ps
      - 4 ns
    * - ``preset_n``
-     - ``pclk`` in ``shift``
-     - asynchronous
+     - ``pclk``
+     - 330 ps
      - 4 ns
 
 The scan chains are kept within one clock domain, so each scan port takes
@@ -125,6 +125,13 @@ the clock of the chain behind it. The files find it by query: a ``scan_in``
 bit whose fan-out reaches a ``pclk`` register, or a ``scan_out`` bit whose
 fan-in starts at one, is constrained on ``pclk``. Every other scan bit is on
 ``clk``. Before the chains are stitched every scan bit is on ``clk``.
+
+The reset pins are asynchronous in function and reach only the first stage
+of their synchronizers. They still take the budget of a port on the clock of
+their synchronizer in both modes, because the tester drives them against the
+clocks in shift, and the flow, which reads the functional constraints alone,
+then repairs their hold (-50.3 ps on ``rst_n`` in shift on run 43, when the
+functional file cut their hold).
 
 Partitions
 ~~~~~~~~~~
@@ -330,12 +337,6 @@ the setup cut on the scan ports in ``func``.
        the top's pins). Hold stays checked.
      - By construction, as the reason says; ``shift`` times the same ports
        with their budgets of 4 and 5 ns
-   * - ``set_max_delay 666 -ignore_clock_latency`` and
-       ``set_false_path -hold`` from ``rst_n`` and ``preset_n``
-     - top ``func``
-     - The reset pins are asynchronous and reach only the first stage of
-       their synchronizers
-     - The sign-off crossings check, scheme ``reset``
    * - ``set_max_delay 666 -ignore_clock_latency`` and
        ``set_false_path -hold`` between ``clk`` and ``pclk``, both ways
      - top, both modes
