@@ -9,6 +9,13 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 # registers off that gap the repair left 26 tracks over capacity (run 34).
 set repair_setup 1
 
+# Slew repair on the routed estimate. With the scan enable held at 0 its
+# tree went unrepaired (355 ps at scan flops' SE pins against 320 at SS on
+# the routed top, run 43), and long nets that met on the estimate reached
+# 446 ps once routed. The margin is in percent of each limit.
+set grt_free_scan_enable 1
+set grt_slew_margin 20
+
 # Repair margins on the routed estimate, in ps
 set setup_margin 5
 set hold_margin 6

@@ -28,7 +28,21 @@ report_worst_slack -min -digits 1
 
 # Repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
-repair_design
+
+# Repair slew and capacitance. A level may free the scan enable, whose case
+# analysis hides its buffer tree from repair, and keep part of each slew
+# limit in hand for the detailed routes.
+set design_options {}
+if {[info exists grt_slew_margin]} {
+    lappend design_options -slew_margin $grt_slew_margin
+}
+if {[info exists grt_free_scan_enable] && $grt_free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$design_options
+    read_sdc $::env(SDC)
+} else {
+    repair_design {*}$design_options
+}
 if {![info exists repair_setup] || $repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }

@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source $::env(FLOW_DIR)/$::env(LEVEL)/place.tcl
+run_hook place_settings
 
 # Place globally with timing
 puts "place: global placement at density $place_density"
