@@ -11,3 +11,8 @@ set eco_repair_setup 0
 # 7,170 nets that the ECO tore up, took setup from -88.0 to -265.0 ps
 # (run 42); without it the ECO left -88.2 ps and hold -3.6 ps (run 43).
 set eco_repair_design 0
+
+# It takes hold buffers off the paths that miss setup where hold keeps room
+# without them. The ring input registers' paths into the buffer entries
+# carried 297 ps of buffers on a single gate of logic (run 43).
+set eco_trim_hold_buffers 1

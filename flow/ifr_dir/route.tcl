@@ -17,3 +17,7 @@ set drt_iterations 64
 # at 0.0 ps, so setup keeps 5 ps.
 set eco_setup_margin 5
 set eco_hold_margin 4
+
+# Hold buffers that routed wires no longer need come off the paths that
+# miss setup in the ECO
+set eco_trim_hold_buffers 1

@@ -57,6 +57,47 @@ if {![info exists eco_repair_design] || $eco_repair_design} {
     read_sdc $::env(SDC)
 }
 
+# Take hold buffers off the paths that miss setup where hold keeps room
+# without them. Hold repair pads on the tree stage's estimate, and on routed
+# wires some of that padding costs setup alone (three buffers, 98 ps at SS,
+# on an input that missed by 0.2 ps on the routed directory with 35.7 ps of
+# hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
+proc pin_min_arrival {pin} {
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+if {[info exists eco_trim_hold_buffers] && $eco_trim_hold_buffers} {
+    set trimmed 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set candidates {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+            foreach pin [[$end path] pins] {
+                if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> inst]} {
+                    lappend candidates $inst
+                }
+            }
+        }
+        set removed 0
+        foreach inst [lsort -unique $candidates] {
+            set output [get_pins -quiet $inst/Y]
+            if {$output eq ""} {
+                continue
+            }
+            set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
+            if {[get_property $output slack_min] - $delay >= $eco_hold_margin + 6} {
+                remove_buffers $inst
+                incr removed
+            }
+        }
+        puts "eco: pass $pass took $removed of [llength [lsort -unique $candidates]] hold buffers off paths that miss setup"
+        incr trimmed $removed
+        if {!$removed} {
+            break
+        }
+    }
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Repair setup and hold where they miss. A level may leave setup to the
 # stages before detailed routing (eco_repair_setup).
 if {![info exists eco_repair_setup]} {
