@@ -37,142 +37,178 @@ proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     return [lsort $pins]
 }
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-global_route -start_incremental
-
-# Repair slew and capacitance with the scan enable free. Its case analysis
-# hides the enable tree from repair, and sign-off checks that tree's slews
-# in both modes (412 ps against 320 on the routed directory). A level may
-# leave this repair to the stages before detailed routing (eco_repair_design).
-if {![info exists eco_repair_design] || $eco_repair_design} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    read_sdc $::env(SDC)
-}
-
-# Take hold buffers off the paths that miss setup where hold keeps room
-# without them. Hold repair pads on the tree stage's estimate, and on routed
-# wires some of that padding costs setup alone (three buffers, 98 ps at SS,
-# on an input that missed by 0.2 ps on the routed directory with 35.7 ps of
-# hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
 proc pin_min_arrival {pin} {
     expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
 }
-if {[info exists eco_trim_hold_buffers] && $eco_trim_hold_buffers} {
-    set trimmed 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set candidates {}
-        foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-            foreach pin [[$end path] pins] {
-                if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> inst]} {
-                    lappend candidates $inst
-                }
-            }
-        }
-        set removed 0
-        foreach inst [lsort -unique $candidates] {
-            set output [get_pins -quiet $inst/Y]
-            if {$output eq ""} {
-                continue
-            }
-            set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
-            if {[get_property $output slack_min] - $delay >= $eco_hold_margin + 6} {
-                remove_buffers $inst
-                incr removed
-            }
-        }
-        puts "eco: pass $pass took $removed of [llength [lsort -unique $candidates]] hold buffers off paths that miss setup"
-        incr trimmed $removed
-        if {!$removed} {
+
+# A second round mends hold alone where the routes of the first left it
+# missing (-1.4 ps at FF on a bank input that the first round's repair had
+# padded to +7.9 ps on its estimate, run 48).
+for {set round 1} {$round <= 2} {incr round} {
+    if {$round > 1} {
+        if {[sta::worst_slack_cmd min] >= 0} {
             break
         }
+        puts "eco: round $round, hold again"
     }
-    report_wns -digits 1
-    report_worst_slack -min -digits 1
-}
-
-# Repair setup and hold where they miss. A level may leave setup to the
-# stages before detailed routing (eco_repair_setup).
-if {![info exists eco_repair_setup]} {
-    set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
-}
-if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-}
-if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    set pins_before {}
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
 
-# Tear up the wires of every net on a new, resized or moved cell, and of
-# every net whose pins changed, as where a buffer was removed
-set touched {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            dict set touched $name $net
+    if {$round == 1} {
+        # Repair slew and capacitance with the scan enable free. Its case analysis
+        # hides the enable tree from repair, and sign-off checks that tree's slews
+        # in both modes (412 ps against 320 on the routed directory). A level may
+        # leave this repair to the stages before detailed routing (eco_repair_design).
+        if {![info exists eco_repair_design] || $eco_repair_design} {
+            unset_case_analysis [get_ports scan_en]
+            repair_design
+            read_sdc $::env(SDC)
+        }
+
+        # Take hold buffers off the paths that miss setup where hold keeps room
+        # without them. Hold repair pads on the tree stage's estimate, and on routed
+        # wires some of that padding costs setup alone (three buffers, 98 ps at SS,
+        # on an input that missed by 0.2 ps on the routed directory with 35.7 ps of
+        # hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
+        if {[info exists eco_trim_hold_buffers] && $eco_trim_hold_buffers} {
+            set trimmed 0
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                set candidates {}
+                foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+                    foreach pin [[$end path] pins] {
+                        if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> inst]} {
+                            lappend candidates $inst
+                        }
+                    }
+                }
+                set removed 0
+                foreach inst [lsort -unique $candidates] {
+                    set output [get_pins -quiet $inst/Y]
+                    if {$output eq ""} {
+                        continue
+                    }
+                    set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
+                    if {[get_property $output slack_min] - $delay >= $eco_hold_margin + 6} {
+                        remove_buffers $inst
+                        incr removed
+                    }
+                }
+                puts "eco: pass $pass took $removed of [llength [lsort -unique $candidates]] hold buffers off paths that miss setup"
+                incr trimmed $removed
+                if {!$removed} {
+                    break
+                }
+            }
+            report_wns -digits 1
+            report_worst_slack -min -digits 1
+        }
+
+        # Repair setup and hold where they miss. A level may leave setup to the
+        # stages before detailed routing (eco_repair_setup).
+        if {![info exists eco_repair_setup]} {
+            set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
+        }
+        if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+        }
+        if {[sta::worst_slack_cmd min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin
+        }
+    } else {
+        # Mend the ends that miss, and pad no others: padding every end
+        # under the margin again took 1,515 more buffers and setup from
+        # +0.1 to -16.1 ps on the bank (scratch ECO of run 48)
+        repair_timing -hold -hold_margin 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+                [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+
+    # Tear up the wires of every net on a new, resized or moved cell, and of
+    # every net whose pins changed, as where a buffer was removed
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                dict set touched $name $net
+            }
         }
     }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
 
-# Route the torn nets in detail
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations router violations"
-for {set run 2} {$violations && $run <= 4} {incr run} {
+    # Route the torn nets in detail
     detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
     set violations [detailed_route_num_drvs]
-    puts "eco: $violations router violations after run $run"
-}
+    puts "eco: $violations router violations"
+    for {set run 2} {$violations && $run <= 4} {incr run} {
+        # From the third run, route the nets of the markers afresh. A via at a
+        # ring pin on the west edge kept its cut spacing fault through four runs
+        # of the ECO on the routed top (run 45).
+        if {$run >= 3} {
+            set handle [open $reports/eco_violations.rpt]
+            set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $handle]]]
+            close $handle
+            global_route -start_incremental
+            foreach name $names {
+                set net [$block findNet [string range $name 4 end]]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+            puts "eco: [llength $names] nets of the markers routed afresh"
+        }
+        detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+            -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "eco: $violations router violations after run $run"
+    }
 
-# Save before extraction, which drops the router's patches, and stop the
-# flow on a violation
-write_db $out/6_eco.odb
-if {$violations} {
-    error "eco: $violations router violations left"
+    # Save before extraction, which drops the router's patches, and stop the
+    # flow on a violation
+    write_db $out/6_eco.odb
+    if {$violations} {
+        error "eco: $violations router violations left"
+    }
+    extract_wires $out/reports/eco_after.spef
 }
-extract_wires $out/reports/eco_after.spef
 
 # Report the limits with the scan enable free, then routed timing at both corners
 unset_case_analysis [get_ports scan_en]
