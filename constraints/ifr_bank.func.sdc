@@ -35,9 +35,15 @@ source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 
 # Requests from the crossbar
-set request_inputs [get_ports {in_valid in_op* in_set* in_tag* in_data* in_mask* in_id*}]
+set request_inputs [get_ports {in_op* in_set* in_tag* in_data* in_mask* in_id*}]
 set_input_delay {*}$clk_mean -max 400 $request_inputs
 set_input_delay {*}$clk_mean -min 0 $request_inputs
+
+# Request valid
+# in_valid enables the input register's clock gate, which the tree clocks some 160 ps ahead of the registers, so it
+# keeps 100 ps more of the cycle. The top drives it straight from its bank_valid register.
+set_input_delay {*}$clk_mean -max 300 [get_ports in_valid]
+set_input_delay {*}$clk_mean -min 0 [get_ports in_valid]
 
 # Credits, completions and debug results to the top
 set response_outputs [get_ports {in_credit done_valid done_id* dbg_valid dbg_data* dbg_status*}]

@@ -209,7 +209,7 @@ the skew allowance. The output delay is therefore also 400 ps, and the
 partition keeps 246 ps for clock to output and its port buffer, about
 110 ps.
 
-Three groups differ from this:
+Four groups differ from this:
 
 * ``rst_n`` comes from the second register of the top's reset pipeline,
   which is placed beside the partition's pin. Clock to output and at most
@@ -217,10 +217,20 @@ Three groups differ from this:
   allowance, so the input delay is 200 ps. The partition keeps 446 ps to fan
   the reset out to its registers, which is the tightest partition path of
   the reset tree.
+* ``in_valid`` of a bank enables the clock gate of the bank's input
+  register, which the bank's tree clocks some 160 ps ahead of the registers
+  below it, so the 246 ps left by a 400 ps budget held only about 90 ps for
+  the port buffer, the wire and the gate's setup (-16.4 ps on run 26). It
+  comes from the crossbar's valid register for that bank, whose only load is
+  that pin, so the register is placed beside it like the reset's. Clock to
+  output and up to 100 um of wire take about 150 ps with derates, and
+  180 ps with the skew allowance, so ``in_valid`` has an input delay of
+  300 ps and the bank keeps 346 ps.
 * The directory's core ports run straight to the top's north pins, and the
-  directory stands on the north edge. The top adds only its port buffer and
-  a few microns of wire (about 40 ps) to the specification's 270 ps, so the
-  core ports of ``ifr_dir`` have 320 ps, and the directory keeps 326 ps.
+  directory stands on the north edge with its own port buffers on those
+  pins. The top adds a few microns of wire and no buffer of its own (about
+  40 ps with the skew allowance) to the specification's 270 ps, so the core
+  ports of ``ifr_dir`` have 320 ps, and the directory keeps 326 ps.
 * In ``shift`` every partition port has 5 ns: the top's 4 ns outside the die
   and up to 1 ns of the top's own wiring.
 
@@ -231,10 +241,14 @@ Three groups differ from this:
      - Dir
      - ``func``
      - ``shift``
-   * - ``in_valid``, ``in_op``, ``in_set``, ``in_tag``, ``in_data``,
-       ``in_mask``, ``in_id``
+   * - ``in_op``, ``in_set``, ``in_tag``, ``in_data``, ``in_mask``,
+       ``in_id``
      - in
      - 400 ps
+     - 5 ns
+   * - ``in_valid``
+     - in
+     - 300 ps
      - 5 ns
    * - ``inj_arm``, ``inj_kind``, ``inj_double``, ``inj_bit0``,
        ``inj_bit1``, ``inj_word``

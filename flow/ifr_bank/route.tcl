@@ -15,3 +15,7 @@ set drt_iterations 64
 # ECO margins on extracted wires, in ps
 set eco_setup_margin 2
 set eco_hold_margin 4
+
+# Hold buffers that routed wires no longer need come off the paths that
+# miss setup in the ECO
+set eco_trim_hold_buffers 1
