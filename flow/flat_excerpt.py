@@ -6,16 +6,20 @@ import os
 import sys
 
 
-def first_path(report):
-    """Lines of the first path in a report_checks file, up to its slack."""
+def worst_path(report):
+    """Lines of the path with the least slack in a report_checks file, up to its slack."""
+    paths = []
     lines = []
     with open(report) as text:
         for line in text:
             if line.startswith("Startpoint") or lines:
                 lines.append(line.rstrip())
-            if lines and "slack" in line:
-                break
-    return lines
+            if lines and "slack (" in line:
+                paths.append((float(line.split()[0]), lines))
+                lines = []
+    if not paths:
+        return []
+    return min(paths, key=lambda path: path[0])[1]
 
 
 def main():
@@ -35,7 +39,7 @@ def main():
             out.extend(line.rstrip() for line in text)
         for kind in ("setup", "hold"):
             report = os.path.join(args.reports, f"{name}.{kind}.rpt")
-            path = first_path(report)
+            path = worst_path(report)
             if not path:
                 sys.exit(f"flat: no path in {report}")
             out.append(f"worst {kind} path of {name}:")
