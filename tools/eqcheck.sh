@@ -57,7 +57,7 @@ fi
 # symbolic links and inputs in its working folder
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work"/eqcheck.work.* "$work"/report*.json "$work"/eqcheck*.log "$work"/job*.yaml "$work"/run*.log
 mkdir -p "$work/in"
 
 echo "equivalence: $top: netlist $netlist, modified $(date -r "$netlist" '+%F %T'), sha256 $(sha256sum < "$netlist" | cut -c1-16)"
@@ -101,6 +101,20 @@ else
 fi
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# Fold the copies that the clock tree made of clock gates into their originals.
+# Registers of the RTL are free here, because its x needs them so, and free
+# registers cannot pair copies of a gate, which may power up apart. The second
+# job below proves the folded copy equal to the netlist itself.
+python3 "$root/scripts/checks/fold_gate_copies.py" "$work/in/net.v" "$work/in/folded.v" || { echo "EQUIVALENCE FAIL: $top"; exit 1; }
+gate_copies=0
+if ! cmp -s "$work/in/net.v" "$work/in/folded.v"; then
+    gate_copies=1
+    candidate=in/folded.v
+else
+    rm "$work/in/folded.v"
+    candidate=in/net.v
+fi
+
 # Write the job
 quoted() {
     local list=() item
@@ -118,7 +132,7 @@ for lib in "${libs[@]}"; do lib_paths+=("$(realpath "$lib")"); done
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "  - ['$candidate', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: $(quoted "${lib_paths[@]}")"
@@ -143,24 +157,61 @@ echo "equivalence: $top: job $work/job.yaml"
 sed 's/^/eqcheck:   /' "$work/job.yaml" | grep -v liberty_files
 
 # Prove, in the real folder
-echo "equivalence: $top: proving, at most $budget s"
-start=$(date +%s)
-(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-grep -E 'Verdict|diagnosis' "$work/run.log" | head -12 | sed 's/^.*\[eqcheck\] /eqcheck:   /'
-case $status in
-    0) meaning="equivalent" ;;
-    1) meaning="not equivalent" ;;
-    2) meaning="no answer" ;;
-    3) meaning="netlist refused" ;;
-    4) meaning="job, library or reference refused" ;;
-    5) meaning="the checker could not run" ;;
-    *) meaning="unknown exit" ;;
-esac
-echo "equivalence: $top: exit $status ($meaning) after $seconds s"
+prove() {
+    local job=$1 log=$2 start seconds
+    echo "equivalence: $top: proving $job, at most $budget s"
+    start=$(date +%s)
+    (cd "$work" && eqcheck --config "$job") > "$work/$log" 2>&1
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    grep -E 'Verdict|diagnosis' "$work/$log" | head -12 | sed 's/^.*\[eqcheck\] /eqcheck:   /'
+    case $status in
+        0) meaning="equivalent" ;;
+        1) meaning="not equivalent" ;;
+        2) meaning="no answer" ;;
+        3) meaning="netlist refused" ;;
+        4) meaning="job, library or reference refused" ;;
+        5) meaning="the checker could not run" ;;
+        *) meaning="unknown exit" ;;
+    esac
+    echo "equivalence: $top: $job exit $status ($meaning) after $seconds s"
+}
+prove job.yaml run.log
 if [ "$status" -ne 0 ]; then
     echo "EQUIVALENCE FAIL: $top"
     exit 1
+fi
+
+# Prove the netlist equal to its folded copy, register by register. The copies
+# of a gate are taken to power up alike, as each copy's latch follows the same
+# enable while the clock is low.
+if [ "$gate_copies" -eq 1 ]; then
+    {
+        echo "input_paths:"
+        echo "  - ['in/folded.v', 'in/ref.v.boxes']"
+        echo "  - ['in/net.v', 'in/ref.v.boxes']"
+        echo "verilog_design1_top: '$top'"
+        echo "verilog_design2_top: '$top'"
+        echo "liberty_files: $(quoted "${lib_paths[@]}")"
+        echo "registers: paired"
+        echo "golden_x: free"
+        echo "cloned_gates: allow"
+        echo "clock: $(quoted "${clocks[@]}")"
+        if [ ${#clocks[@]} -gt 1 ]; then
+            echo "control_rule: off"
+        fi
+        if [ ${#constants[@]} -gt 0 ]; then
+            echo "constants: $(mapped "${constants[@]}")"
+        fi
+        echo "report_json: report_copies.json"
+        echo "log_file: eqcheck_copies.log"
+        echo "threads: $threads"
+        echo "budget_wall_s: $budget"
+    } > "$work/job_copies.yaml"
+    prove job_copies.yaml run_copies.log
+    if [ "$status" -ne 0 ]; then
+        echo "EQUIVALENCE FAIL: $top"
+        exit 1
+    fi
 fi
 echo "EQUIVALENCE PASS: $top"
