@@ -104,7 +104,7 @@ CASE_LEVEL := ifr_dir
 CASE_OUT = $(BUILD)/$(CASE_LEVEL)/verify/cases
 CASE_RUN = tests/cases/scan_shift/expect_fail.sh
 CASE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory VERIFY_OUT=$(CASE_OUT)/$(1) VERIFY_NETLIST=$(2)
-VERIFY_CASES := verify-case-broken-link verify-case-no-enable verify-case-lost-reset verify-case-wrong-gate
+VERIFY_CASES := verify-case-broken-link verify-case-no-enable verify-case-lost-reset verify-case-wrong-gate verify-case-wrong-copy
 .PHONY: $(VERIFY_CASES)
 
 # Every faulty input, each run even where another case failed
@@ -141,3 +141,14 @@ verify-case-wrong-gate:
 	python3 tests/cases/scan_shift/make_bad.py wrong-gate $$(last_netlist $(CASE_LEVEL)) $(CASE_OUT)/wrong_gate.v --top $(CASE_LEVEL)
 	@$(CASE_RUN) wrong-gate "exit 1 \(not equivalent\)" $(CASE_OUT)/wrong_gate.log \
 	    $(call CASE_MAKE,wrong_gate,$(CASE_OUT)/wrong_gate.v) equivalence-$(CASE_LEVEL)
+
+# One copy of a clock gate on another gate's enable, on the top, whose tree
+# copies its gates
+COPY_LEVEL := canterbury_ifr
+COPY_OUT = $(BUILD)/$(COPY_LEVEL)/verify/cases
+verify-case-wrong-copy:
+	@$(LAST_NETLIST); mkdir -p $(COPY_OUT); \
+	python3 tests/cases/scan_shift/make_bad.py wrong-copy $$(last_netlist $(COPY_LEVEL)) $(COPY_OUT)/wrong_copy.v --top $(COPY_LEVEL)
+	@$(CASE_RUN) wrong-copy "job_copies.yaml exit [1-9]" $(COPY_OUT)/wrong_copy.log \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory VERIFY_OUT=$(COPY_OUT)/wrong_copy \
+	    VERIFY_NETLIST=$(COPY_OUT)/wrong_copy.v equivalence-$(COPY_LEVEL)

@@ -95,9 +95,24 @@ def wrong_gate(module, text):
     return replace_master(text, gate, master)
 
 
+# One copy of a clock gate takes the enable of another gate
+def wrong_copy(module, text):
+    gates = [i for i in module.instances if i.master.startswith("ICG") and i.pins.get("ENA")]
+    copies = [i for i in gates if re.match(r"\\?clone_\d+_", i.name)]
+    if not copies:
+        raise SystemExit("bad: no copy of a clock gate")
+    copy = copies[0]
+    others = [i for i in gates if not re.match(r"\\?clone_\d+_", i.name) and i.pins["ENA"][0] != copy.pins["ENA"][0]]
+    if not others:
+        raise SystemExit("bad: no other clock gate")
+    other = others[0]
+    print(f"bad: {copy.name} takes the enable of {other.name}")
+    return replace_pin(text, copy, "ENA", other.pins["ENA"][0])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a netlist copy with one known fault.")
-    parser.add_argument("fault", choices=["broken-link", "lost-reset", "wrong-gate"])
+    parser.add_argument("fault", choices=["broken-link", "lost-reset", "wrong-gate", "wrong-copy"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
@@ -111,8 +126,10 @@ def main():
         text = broken_link(module, text)
     elif args.fault == "lost-reset":
         text = lost_reset(module, text, args.port)
-    else:
+    elif args.fault == "wrong-gate":
         text = wrong_gate(module, text)
+    else:
+        text = wrong_copy(module, text)
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write(text)
