@@ -15,15 +15,15 @@ ifr_bank,timed_endpoints,47284
 ifr_bank,wire_length_um,432847
 ifr_dir,bench_flits_per_cycle,2
 ifr_dir,bench_latency_cycles,14
-ifr_dir,cell_area_um2,6125.15
+ifr_dir,cell_area_um2,6118.42
 ifr_dir,core_area_um2,43880
 ifr_dir,die_area_um2,43880
 ifr_dir,excepted_endpoints,2
 ifr_dir,exceptions,3
-ifr_dir,hold_slack_ns,0.006236
+ifr_dir,hold_slack_ns,0.006359
 ifr_dir,period_ns,0.666
-ifr_dir,power_mw,140.198
-ifr_dir,setup_slack_ns,-0.000214
+ifr_dir,power_mw,140.194
+ifr_dir,setup_slack_ns,0.002411
 ifr_dir,synth_cells,33755
 ifr_dir,timed_endpoints,28408
-ifr_dir,wire_length_um,478138
+ifr_dir,wire_length_um,478080
