@@ -186,12 +186,12 @@ Budgets
        along the region's edges below the keep-out, each crossbar register
        toward a partition is fenced on the side of its partition's pins
        (the east banks' and half 1's right of the keep-out), and the middle
-       channel holds no cells. Global route after repair left 14 tracks
+       channel holds no cells. Global route after repair left 9 tracks
        over capacity, all with free tracks, and detailed route left no
-       violation after a second run (run 43). With the pins level with the top region, repair
+       violation after a second run (run 50). With the pins level with the top region, repair
        after global route overflowed between the keep-out and the directory
        (runs 29, 30 and 35).
-     - Top floorplan trials and the top route record (runs 28 to 43) in
+     - Top floorplan trials and the top route records (runs 28 to 50) in
        ``runs/``
 
 Second review

@@ -280,20 +280,20 @@ with the SRAMs' 50 ps hold requirement.
      - FF
      - Source
    * - ``ifr_dir``
-     - 306.4
-     - 231.7
-     - 189.3
-     - routed database, run 31
+     - 305.8
+     - 231.2
+     - 189.0
+     - routed database, run 50
    * - ``ifr_bank``
-     - 317.2
-     - 241.2
-     - 197.9
-     - routed database, run 26
+     - 318.9
+     - 242.6
+     - 199.6
+     - routed database, run 50
    * - ``canterbury_ifr`` registers
-     - 567.1
+     - 582.5
      -
      -
-     - clock tree stage, run 43
+     - clock tree stage, run 50
 
 Each partition's timing views carry its insertion delay, and the top's tree
 reads it from them. The top's placement reads the partitions' placed views,
