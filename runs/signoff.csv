@@ -1,18 +1,18 @@
 name,figure,value
 ifr_bank,bench_flits_per_cycle,2
 ifr_bank,bench_latency_cycles,14
-ifr_bank,cell_area_um2,7707.51
+ifr_bank,cell_area_um2,7602.87
 ifr_bank,core_area_um2,32147.9
 ifr_bank,die_area_um2,32147.9
 ifr_bank,excepted_endpoints,0
 ifr_bank,exceptions,2
-ifr_bank,hold_slack_ns,0.003395
+ifr_bank,hold_slack_ns,0.004436
 ifr_bank,period_ns,0.666
-ifr_bank,power_mw,100.442
-ifr_bank,setup_slack_ns,-0.016391
-ifr_bank,synth_cells,30459
+ifr_bank,power_mw,100.39
+ifr_bank,setup_slack_ns,0.000477
+ifr_bank,synth_cells,30464
 ifr_bank,timed_endpoints,47284
-ifr_bank,wire_length_um,432847
+ifr_bank,wire_length_um,431886
 ifr_dir,bench_flits_per_cycle,2
 ifr_dir,bench_latency_cycles,14
 ifr_dir,cell_area_um2,6118.42
