@@ -7,9 +7,10 @@ export BENCH_BUILD
 
 OWN_CHECKS := check-slvt check-latency \
     $(foreach level,$(LEVELS),check-clock-$(level)) \
-    $(foreach level,$(PARTITIONS) canterbury_ifr,check-ir-$(level))
+    $(foreach level,$(PARTITIONS) canterbury_ifr,check-ir-$(level)) \
+    check-drc-pins
 
-.PHONY: own-checks own-checks-cases own-checks-cases-routed check-slvt check-latency
+.PHONY: own-checks own-checks-cases own-checks-cases-routed check-slvt check-latency check-drc-pins
 .PHONY: $(foreach level,$(LEVELS),check-clock-$(level) check-ir-$(level))
 
 # SLVT share of each level's last netlist
@@ -36,6 +37,11 @@ $(foreach level,$(LEVELS),check-clock-$(level)): check-clock-%:
 # drops from their own runs, so run those first.
 $(foreach level,$(LEVELS),check-ir-$(level)): check-ir-%:
 	python3 scripts/checks/ir_drop.py $* --build $(BUILD) --out $(CHECKS_OUT)/ir --threads $(CHECK_THREADS)
+
+# The top's drc markers among the pins of the SRAMs in its partitions, read
+# from the top's sign-off run, which therefore comes first
+check-drc-pins:
+	python3 scripts/checks/drc_macro_pins.py --build $(BUILD)
 
 # Every check in turn, each reported whatever the others gave
 own-checks:

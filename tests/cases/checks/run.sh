@@ -75,6 +75,14 @@ try:
 except ir_drop.CannotRun as error:
     print(error)"
 
+# The top's drc markers at the pins of an SRAM in a partition
+expect "drc pins good" 0 "drc: PASS" \
+    python3 scripts/checks/drc_macro_pins.py --build $cases/drc/build --signoff $cases/drc/good
+expect "drc pins outside" 1 "MISS M4.S.2 at (300.000, 300.000) to (300.010, 300.010): at no SRAM's M4 pins" \
+    python3 scripts/checks/drc_macro_pins.py --build $cases/drc/build --signoff $cases/drc/outside
+expect "drc pins no drc" 2 "has no drc check" \
+    python3 scripts/checks/drc_macro_pins.py --build $cases/drc/build --signoff $cases/drc/no_drc
+
 # With --routed, also the cases on the build's routed directory: a stated
 # insertion 40 ps early, and a top grid that gives its straps no VSS feed
 if [ "${1:-}" = "--routed" ]; then
