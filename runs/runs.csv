@@ -50,3 +50,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 42,canterbury_ifr,eco,-265.0,-25182.6,5.6,14,0,not kept,2026-12-21-canterbury_ifr-route.rst
 43,canterbury_ifr,final,-88.2,-10596.7,-3.6,14,0,185085,2026-12-21-canterbury_ifr-route.rst
 44,ifr_bank,final,-20.9,-117.5,3.1,45,0,not kept,2026-12-21-ifr_bank-route.rst
+45,canterbury_ifr,eco,-63.5,-4287.5,-9.6,11,1,not kept,2026-12-22-closure.rst
+46,ifr_bank,eco,-39.4,-1313.7,6.2,not read,0,not kept,2026-12-22-closure.rst
+47,ifr_bank,eco,-29.3,-39.9,-2.5,not read,0,not kept,2026-12-22-closure.rst
+48,ifr_bank,eco,-0.1,-0.1,8.1,934,0,not kept,2026-12-22-closure.rst
+49,canterbury_ifr,grt,-49.3,-2211.9,1.8,17,not run,not kept,2026-12-22-closure.rst
+50,ifr_bank,final,-0.1,-0.1,8.1,934,0,21807,2026-12-22-closure.rst
+50,ifr_dir,final,0.0,0.0,6.2,2,0,28798,2026-12-22-closure.rst
+50,canterbury_ifr,final,-67.9,-4388.4,4.6,9,0,185457,2026-12-22-closure.rst
+51,canterbury_ifr,eco,-38.7,-282.2,4.6,9,0,not kept,2026-12-22-closure.rst
