@@ -137,9 +137,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   with 'tool:', and `make check-drc-pins` stands in and passes. The check
   ran on 453 of the die's 2,262 windows.
 * Own clock check: at SS 56 of the bank's 1,880 port registers lie more
-  than 15 ps from its stated insertion (within a 28.6 ps spread), and 8
-  top registers that face the partitions lie 15 to 27 ps from the
-  partitions' registers.
+  than 15 ps from its stated insertion (within a 28.6 ps spread), and the
+  top registers that face the partitions lie up to 27 ps from the
+  partitions' registers (8 misses over the three corners).
 * Flat timing across the hierarchy misses setup by 67.9 ps at SS in
   `func` on the same top paths; hold meets.
 * Known weaknesses: the bank meets setup by 0.5 ps and hold by 4.4 ps, and
