@@ -181,19 +181,43 @@ for {set round 1} {$round <= 2} {incr round} {
         # From the third run, route the nets of the markers afresh. A via at a
         # ring pin on the west edge kept its cut spacing fault through four runs
         # of the ECO on the routed top (run 45).
+        # The fourth also takes the nets of the ports within 1 um of a marker.
         if {$run >= 3} {
             set handle [open $reports/eco_violations.rpt]
-            set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $handle]]]
+            set text [read $handle]
             close $handle
-            global_route -start_incremental
-            foreach name $names {
+            set nets {}
+            foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]] {
                 set net [$block findNet [string range $name 4 end]]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                if {$net ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+            if {$run >= 4} {
+                set dbu [$block getDefUnits]
+                foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+                    set reach [list [expr {($x0 - 1.0) * $dbu}] [expr {($y0 - 1.0) * $dbu}] [expr {($x1 + 1.0) * $dbu}] [expr {($y1 + 1.0) * $dbu}]]
+                    foreach bterm [$block getBTerms] {
+                        foreach pin [$bterm getBPins] {
+                            foreach box [$pin getBoxes] {
+                                if {[$box xMax] >= [lindex $reach 0] && [$box xMin] <= [lindex $reach 2] &&
+                                        [$box yMax] >= [lindex $reach 1] && [$box yMin] <= [lindex $reach 3]} {
+                                    set net [$bterm getNet]
+                                    dict set nets [$net getName] $net
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+            global_route -start_incremental
+            foreach net [dict values $nets] {
+                if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
             global_route -end_incremental
-            puts "eco: [llength $names] nets of the markers routed afresh"
+            puts "eco: [dict size $nets] nets at the markers routed afresh"
         }
         detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
             -output_drc $reports/eco_violations.rpt -droute_end_iter $drt_iterations -verbose 1
