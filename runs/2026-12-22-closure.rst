@@ -233,3 +233,16 @@ The faults check could not apply the patch of ``ack_before_accept``, which
 still had the directory completion queue's form from before the freeze. The
 patch was brought to the frozen RTL (commit 0cf7a78), the bench fails three
 runs on it, and the faults check then passed in a run of its own.
+
+A clean build
+-------------
+
+A CI build of commit 1d07287 in a fresh clone placed the top differently
+from run 50 (69,044 against 69,209 components after placement), although
+the placement's inputs had the same content, and its detailed route kept
+three cut spacing faults on V6 at the west edge's ring pins
+(``ring_w_out_flit[68]``, ``[582]`` and ``[584]``) after its second run, so
+CI stopped. On that build's global route, routing the nets of the markers
+afresh left one fault after a third run, and taking also the nets of the
+ports within 1 um of it cleared it in a fourth (22 nets, commit 7cd5871).
+The cause of the different placement was not found.
