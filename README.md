@@ -148,9 +148,12 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   in the sign-off run's notes. The top's equivalence proof takes copies of
   a clock gate to power up alike. The own IR check draws each partition at
   one node of the top's grid. The ring pins use 69% of the M6 tracks on
-  each side edge, and detailed routing and the ECO need second runs to
-  clear via spacing faults at them. The bench takes 28 to 34 s of sign-off's
-  40 s.
+  each side edge, and detailed routing and the ECO need further runs to
+  clear via spacing faults at them. The top's placement is not repeated
+  exactly: a clean build placed it differently from run 50 on inputs of
+  the same content (69,044 against 69,209 components after placement), so
+  the layout of record is not the one that a clean build of its commit
+  makes. The bench takes 28 to 34 s of sign-off's 40 s.
 * The plan's 270,000 cells were an overestimate at synthesis (201,374);
   with scan, repair and hold buffers the layout holds 307,899.
 
@@ -163,7 +166,11 @@ that each runs, in `tools/README.rst`. Verilator, OpenROAD, KLayout and Yosys ar
 used as installed, and `make model` needs Rumur (Debian package `rumur`).
 CI builds and routes every level and runs the netlist checks: its run of
 commit 1a56440 passed in 3,399 s, which is over the 30 minutes that CI aims
-at. The top takes under 30 minutes at eight threads from its floorplan to
+at. A clean CI build of commit 1d07287 here stopped after 37 minutes: it
+placed the top differently from run 50 on the same inputs, and the top's
+detailed route kept three cut spacing faults at the west edge's ring pins.
+Commit 7cd5871 routes the nets at such markers afresh, which cleared that
+build's route in a scratch run, and CI has not been run again since. The top takes under 30 minutes at eight threads from its floorplan to
 its GDS (run 50), and a whole sign-off run of the top about two hours at eight jobs, most of it in drc and the timing audits.
 
 | Command | What it does |
