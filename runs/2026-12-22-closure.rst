@@ -246,3 +246,37 @@ CI stopped. On that build's global route, routing the nets of the markers
 afresh left one fault after a third run, and taking also the nets of the
 ports within 1 um of it cleared it in a fourth (22 nets, commit 7cd5871).
 The cause of the different placement was not found.
+
+Run 52: a clean rebuild of commit 46d0575
+-----------------------------------------
+
+Every level was built again from the committed files into an empty build
+folder (``make final-ifr_bank final-ifr_dir`` and then
+``make final-canterbury_ifr``, eight threads each). The bank and the
+directory came out as in run 50 (bank -0.1 ps setup and +8.1 ps hold in the
+flow, directory 0.0 and +6.2 ps), and their whole sign-off runs at commit
+46d0575 again read SIGNOFF PASS (bank setup +0.5 ps, hold +4.4 ps;
+directory +2.4 and +6.4 ps).
+
+The top did not come out as in run 50. It placed 69,044 components, as the
+CI build of commit 1d07287 did, against run 50's 69,209, so run 50's top
+cannot be rebuilt from the committed files, and run 52 replaces it as the
+top's layout of record. Its detailed route needed the marker-net rip-up of
+commit 7cd5871 (one fault after the second run, none after the fourth) and
+its ECO three router runs; it ends with no router fault. Its timing in the
+flow's own report after the ECO is worse than run 50's:
+
+* setup -123.8 ps at SS (tns -8,779.7 ps), from
+  ``u_order.east_issue_index[1]`` to
+  ``u_xbar.g_bank[1].u_bank_register.q[520]``: 681 ps of data path, and the
+  capture clock 66.8 ps earlier than the launch clock (593.5 against
+  526.7 ps of insertion); the same order-to-crossbar paths as in run 50.
+  Global route had read -50.4 ps after its repair, so detailed routing cost
+  about 73 ps on these paths.
+* hold -8.1 ps at FF from the input ``core2_ready`` into the directory,
+  one of the directory's core ports that reach the top's north pins with
+  no row between them for a hold buffer (-12.5 ps before the ECO).
+
+The top's whole sign-off run on run 52 was started at commit 46d0575; its
+excerpt is in ``runs/signoff/canterbury_ifr.txt`` only if it finished
+before this record was last committed (see the README).

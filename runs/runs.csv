@@ -59,3 +59,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 50,ifr_dir,final,0.0,0.0,6.2,2,0,28798,2026-12-22-closure.rst
 50,canterbury_ifr,final,-67.9,-4388.4,4.6,9,0,185457,2026-12-22-closure.rst
 51,canterbury_ifr,eco,-38.7,-282.2,4.6,9,0,not kept,2026-12-22-closure.rst
+52,ifr_bank,final,-0.1,-0.1,8.1,558,0,21807,2026-12-22-closure.rst
+52,ifr_dir,final,0.0,0.0,6.2,2,0,28798,2026-12-22-closure.rst
+52,canterbury_ifr,final,-123.8,-8779.7,-8.1,12,0,185490,2026-12-22-closure.rst
