@@ -11,7 +11,7 @@ and one directory partition (`ifr_dir`), 64 SRAM macros in all.
 
 ![Routed top level](doc/images/canterbury_ifr_route.png)
 
-The picture is the routed top (run 50 of `runs/runs.csv`, drawn by
+The picture is the routed top (run 52 of `runs/runs.csv`, drawn by
 `flow/scripts/image.tcl` in `make final-canterbury_ifr`): the four banks in
 the corners, the directory at the north, and the top's own logic in the
 region between them, beside the 40 x 40 um keep-out, with fill in the free
@@ -21,18 +21,20 @@ crossbar register toward a partition is fenced on the side of that
 partition's pins, and the channel between the north and south banks holds
 no cells.
 
-**Status: the partitions are signed off, the top is not.** The bank and the
-directory read SIGNOFF PASS in whole sign-off runs of both modes. The top's
-whole run on the same layout reads SIGNOFF FAIL. Of its checks, 25 pass,
-levels among them on both partitions' PASS runs. Slack and electrical fail
-on the pending list, and ir fails at 10.9% against 2%. Drc fails on markers
-at the pins of SRAMs inside the banks, which the banks' own drc check
-excuses, so that row's reason starts with 'tool:' and an own check stands
-in. Faults could not apply one stale patch, since mended and passed in a
-run of its own. The layout of record is run 50, built at commit 537e956
-(RTL frozen at 94ab875). The sign-off figures come from runs at commit
-7cd4b9e (partitions) and 5bcfeb5 (top) on that layout (`runs/signoff/`),
-and the README's other figures from run 50's own reports.
+**Status: the partitions are signed off, the top is not.** A clean rebuild
+of commit 46d0575 into an empty build folder (run 52) gave the bank and the
+directory the same layouts as run 50, and their whole sign-off runs on it
+at commit 46d0575 read SIGNOFF PASS in both modes (`runs/signoff/`). The
+top did not rebuild as run 50: it placed 69,044 components against 69,209,
+as a CI build of commit 1d07287 had, so run 50's top cannot be made from
+the committed files, and run 52 is now the top's layout of record. In the
+flow's own report after its ECO, run 52's top misses setup by 123.8 ps at
+SS and hold by 8.1 ps at FF (`runs/2026-12-22-closure.rst`). The top's
+sign-off figures in this README (SIGNOFF FAIL: 25 checks pass; ir, drc and
+faults fail; slack and electrical open) come from its whole run at commit
+5bcfeb5 on run 50 (`runs/signoff/canterbury_ifr.txt`), a layout that no
+clean build repeats; a whole run on run 52 had not finished when this
+README was committed. The RTL is frozen at 94ab875.
 
 ## Targets and results
 
@@ -41,8 +43,8 @@ and the README's other figures from run 50's own reports.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -56.5 ps on 365 ends (sign-off, run 50); flat timing across the hierarchy -67.9 ps | sign-off reports, `runs/flat_timing.txt` |
-| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +3.8 ps in both modes (sign-off); flat timing +6.2 ps at FF and +20.0 ps at SS in both modes | sign-off reports, `runs/flat_timing.txt` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -56.5 ps on 365 ends (sign-off, run 50), -123.8 ps in the flow on run 52, the rebuilt layout of record; flat timing across the hierarchy -67.9 ps (run 50) | sign-off reports, `runs/flat_timing.txt` |
+| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +3.8 ps in both modes (sign-off, run 50), -8.1 ps at FF in the flow on run 52 (`core2_ready` into the directory); flat timing +6.2 ps at FF and +20.0 ps at SS in both modes | sign-off reports, `runs/flat_timing.txt` |
 | `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at every level, the top's reset synchronizer bypass included | `doc/constraints.rst`, sign-off `crossings` |
 | Modes | `func`, `shift` | both timed at SS, TT and FF in every level's sign-off run, and at SS and FF in flat timing | sign-off reports, `make flat` |
 | Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst`; sign-off's sdc check passes at every level | `constraints/`, sign-off `sdc` |
@@ -86,7 +88,7 @@ Closed:
 * The full-size RTL of every level (`LANES` = 8), frozen at commit 94ab875
   (`doc/specification.rst`, RTL freeze), and a ten-run bench that passes at
   every level, with mutants and coverage at their bars.
-* Every level routed to GDS with no router violation (run 50,
+* Every level routed to GDS with no router violation (runs 50 and 52,
   `runs/2026-12-22-closure.rst`).
 * The bank and the directory: SIGNOFF PASS, every check in both modes
   (`runs/signoff/ifr_bank.txt`, `runs/signoff/ifr_dir.txt`).
@@ -107,6 +109,15 @@ Closed:
   table pass, and so does clock arrival at the directory's port registers.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
+
+* The top's layout of record is run 52, a clean rebuild, whose flow report
+  misses setup by 123.8 ps at SS (the same order-to-crossbar paths, with
+  the capture clock 66.8 ps ahead of the launch clock, and 73 ps lost from
+  global to detailed route) and hold by 8.1 ps at FF on `core2_ready`
+  into the directory, a core port with no row beside it for a hold
+  buffer. Its whole sign-off run, flat timing, netlist checks and own
+  checks had not finished or were not rerun when this README was
+  committed; the items below are run 50's.
 
 * The top misses setup by 56.5 ps at SS (365 ends, -4.05 ns in all): the
   order unit's issue index through the crossbar's request multiplexer into
