@@ -280,3 +280,15 @@ flow's own report after the ECO is worse than run 50's:
 The top's whole sign-off run on run 52 was started at commit 46d0575; its
 excerpt is in ``runs/signoff/canterbury_ifr.txt`` only if it finished
 before this record was last committed (see the README).
+
+The top's whole sign-off run on run 52 (commit 46d0575, eight jobs, about
+70 minutes) read SIGNOFF FAIL (``runs/signoff/canterbury_ifr.txt``): 26
+checks pass, faults among them; slack (setup -107.0 ps at SS on 387 ends,
+-6.20 ns in all; hold -8.3 ps at FF and -4.6 ps at TT on ``core2_ready``;
+-0.1 ps of minimum period on the banks' clock pins), electrical (199 ports
+without a buffer, slews over 320 ps), drc (M4.S.2, the same 8 markers) and
+ir (10.89% and 11.05%, the same figures as on run 50) are open on the
+pending list; record fails because ``runs/signoff.csv`` holds run 50's
+setup figure and this run was made without ``--record``. The ir figures and
+their places (the x centres of banks 1 and 0) did not move with the top's
+different placement.

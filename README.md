@@ -29,12 +29,16 @@ top did not rebuild as run 50: it placed 69,044 components against 69,209,
 as a CI build of commit 1d07287 had, so run 50's top cannot be made from
 the committed files, and run 52 is now the top's layout of record. In the
 flow's own report after its ECO, run 52's top misses setup by 123.8 ps at
-SS and hold by 8.1 ps at FF (`runs/2026-12-22-closure.rst`). The top's
-sign-off figures in this README (SIGNOFF FAIL: 25 checks pass; ir, drc and
-faults fail; slack and electrical open) come from its whole run at commit
-5bcfeb5 on run 50 (`runs/signoff/canterbury_ifr.txt`), a layout that no
-clean build repeats; a whole run on run 52 had not finished when this
-README was committed. The RTL is frozen at 94ab875.
+SS and hold by 8.1 ps at FF (`runs/2026-12-22-closure.rst`). The top's whole
+sign-off run on run 52 at commit 46d0575 (`runs/signoff/canterbury_ifr.txt`)
+reads SIGNOFF FAIL: 26 checks pass (faults among them now); ir, drc, slack
+and electrical are open on the pending list (setup -107.0 ps at SS on 387
+ends, hold -8.3 ps at FF on `core2_ready`, ir 10.89% and 11.05% as on run
+50, drc M4.S.2 on the same 8 markers, 199 unbuffered ports and slews over
+320 ps); and record fails, since `runs/signoff.csv` still holds run 50's
+setup figure (-56.5 ps) and the run was made without --record. Other top
+figures in this README that name run 50 are from that earlier layout.
+The RTL is frozen at 94ab875.
 
 ## Targets and results
 
@@ -43,8 +47,8 @@ README was committed. The RTL is frozen at 94ab875.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -56.5 ps on 365 ends (sign-off, run 50), -123.8 ps in the flow on run 52, the rebuilt layout of record; flat timing across the hierarchy -67.9 ps (run 50) | sign-off reports, `runs/flat_timing.txt` |
-| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +3.8 ps in both modes (sign-off, run 50), -8.1 ps at FF in the flow on run 52 (`core2_ready` into the directory); flat timing +6.2 ps at FF and +20.0 ps at SS in both modes | sign-off reports, `runs/flat_timing.txt` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -56.5 ps on 365 ends (sign-off, run 50), -107.0 ps on 387 ends by sign-off on run 52, the rebuilt layout of record (-123.8 ps in the flow); flat timing across the hierarchy -67.9 ps (run 50) | sign-off reports, `runs/flat_timing.txt` |
+| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +3.8 ps in both modes (sign-off, run 50), -8.3 ps at FF by sign-off on run 52 (`core2_ready` into the directory); flat timing +6.2 ps at FF and +20.0 ps at SS in both modes | sign-off reports, `runs/flat_timing.txt` |
 | `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at every level, the top's reset synchronizer bypass included | `doc/constraints.rst`, sign-off `crossings` |
 | Modes | `func`, `shift` | both timed at SS, TT and FF in every level's sign-off run, and at SS and FF in flat timing | sign-off reports, `make flat` |
 | Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst`; sign-off's sdc check passes at every level | `constraints/`, sign-off `sdc` |
@@ -115,9 +119,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the capture clock 66.8 ps ahead of the launch clock, and 73 ps lost from
   global to detailed route) and hold by 8.1 ps at FF on `core2_ready`
   into the directory, a core port with no row beside it for a hold
-  buffer. Its whole sign-off run, flat timing, netlist checks and own
-  checks had not finished or were not rerun when this README was
-  committed; the items below are run 50's.
+  buffer. Sign-off on it reads setup -107.0 ps and hold -8.3 ps. Flat
+  timing, the netlist checks and the own checks were not rerun on it; the
+  items below are run 50's where they name it.
 
 * The top misses setup by 56.5 ps at SS (365 ends, -4.05 ns in all): the
   order unit's issue index through the crossbar's request multiplexer into
