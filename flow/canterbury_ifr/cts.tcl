@@ -20,3 +20,20 @@ set hold_margin 6
 # that bring its registers' mean to the mean of the top's registers
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 15
+
+# Skew on purpose across the die. The issue index registers select the
+# entry that the crossbar registers load, and that path crosses the die to
+# the east banks' pins (-123.8 ps at SS in run 52, with its launch clock
+# 49 ps after the mean and its capture clock 17 ps before it). Paths into
+# the index registers kept 189 ps, and those out of the bank registers into
+# the banks 48 ps, so the index registers are clocked 50 ps ahead of the
+# mean, and the bank registers, each behind its clock gate, at least at it.
+# With the index registers 80 ps ahead and the bank registers 20 ps after
+# the mean, the routed top read no better (-84.5 against -92.9 ps before
+# the ECO, runs 58 and 59).
+set early_clock_registers {u_order.east_issue_index* u_order.west_issue_index*}
+set early_clock_ps 50
+set early_clock_buffer BUFx8_ASAP7_75t_L
+set early_clock_buffer_ps 30
+set late_clock_registers {u_xbar.g_bank*.u_bank_register.q*}
+set late_clock_ps 0

@@ -212,6 +212,142 @@ if {[llength $partition_insts]} {
             $name $arrival $added $target $insertion]
     }
 }
+# Skew on purpose, where a level names it. Registers named early move to a
+# buffer of their own, driven from the tree level whose arrival lets them
+# reach the mean arrival less the given amount. Registers named late get
+# delay buffers ahead of their clock gates until their mean arrival reaches
+# the level's mean plus the given amount.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc exact_pin {inst_name pin_name} {
+    get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name
+}
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [nominal_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+if {[info exists early_clock_registers] && [llength $early_clock_registers]} {
+    if {![info exists register_mean]} {
+        error "cts: skew on purpose needs the mean arrival of the level's registers"
+    }
+    set target [expr {$register_mean - $early_clock_ps}]
+    set groups {}
+    foreach cell [get_cells $early_clock_registers] {
+        set inst [$block findInst [get_full_name $cell]]
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set count 0
+    foreach {leaf insts} $groups {
+        set pins [lmap inst $insts {exact_pin [$inst getName] CLK}]
+        set before [mean_pin_arrival $pins]
+
+        # Walk up the tree to the last net early enough for one more buffer
+        set net [$block findNet $leaf]
+        set source ""
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            set master_name [[$driver_inst getMaster] getName]
+            if {![string match BUF* $master_name]} {
+                break
+            }
+            set input [$driver_inst findITerm A]
+            set net [$input getNet]
+            set arrival [nominal_arrival [exact_pin [$driver_inst getName] A]]
+            if {$arrival + $early_clock_buffer_ps <= $target} {
+                set source $net
+                break
+            }
+        }
+        if {$source eq ""} {
+            error "cts: no tree level early enough for [[lindex $insts 0] getName]"
+        }
+
+        # Place the buffer at the registers' centre and move them onto it
+        set sum_x 0
+        set sum_y 0
+        foreach inst $insts {
+            lassign [pin_centre [$inst findITerm CLK]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_buffer] clkbuf_early_$count]
+        $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+        $buffer setPlacementStatus PLACED
+        set early_net [odb::dbNet_create $block clknet_early_$count]
+        $early_net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $early_net
+        foreach inst $insts {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $early_net
+        }
+        global_connect
+        estimate_parasitics -placement
+        puts [format "cts: %d registers on %s from %s, %.1f ps before %.1f ps, aim %.1f ps" \
+            [llength $insts] [$buffer getName] [$source getName] [mean_pin_arrival $pins] $before $target]
+        incr count
+    }
+}
+if {[info exists late_clock_registers] && [llength $late_clock_registers]} {
+    set target [expr {$register_mean + $late_clock_ps}]
+    set gates {}
+    foreach cell [get_cells $late_clock_registers] {
+        set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                error "cts: no clock gate drives [get_full_name $cell]"
+            }
+            set driver_inst [$driver getInst]
+            if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+                dict lappend gates [$driver_inst getName] [exact_pin [get_full_name $cell] CLK]
+                break
+            }
+            set net [[$driver_inst findITerm A] getNet]
+        }
+    }
+    set added 0
+    foreach {gate pins} $gates {
+        set before [mean_pin_arrival $pins]
+        set count 0
+        while {$count < 6} {
+            set arrival [mean_pin_arrival $pins]
+            if {$target - $arrival < $partition_delay_step / 2} {
+                break
+            }
+            set net [[[$block findInst $gate] findITerm CLK] getNet]
+            lassign [pin_centre [net_driver $net]] dx dy
+            set label [regsub -all {[^A-Za-z0-9_]} $gate _]
+            insert_buffer -buffer_cell $partition_delay_buffer -load_pins [exact_pin $gate CLK] \
+                -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+                -buffer_name clkdelay_${label}_$count -net_name clkdelay_${label}_$count
+            [[[$block findInst $gate] findITerm CLK] getNet] setSigType CLOCK
+            incr count
+            estimate_parasitics -placement
+        }
+        incr added $count
+        if {$count} {
+            puts [format "cts: %s, %d registers, %.1f ps to %.1f ps after %d delay buffers" \
+                $gate [llength $pins] $before [mean_pin_arrival $pins] $count]
+        }
+    }
+    puts [format "cts: %d delay buffers ahead of %d clock gates, aim %.1f ps" $added [dict size $gates] $target]
+}
+
 puts "cts: after the tree"
 report_wns -digits 1
 report_tns -digits 1
