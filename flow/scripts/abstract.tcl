@@ -18,11 +18,54 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+#
+# Keep the supply pins on the top layer alone, where the top's grid meets
+# them, and turn their shapes below into obstructions. The standard cell
+# rails on M1 and M2, as pins of a block with none of its vias, took each
+# partition's current through the rails alone in the top's drop analysis:
+# 62.5 mV at a bank of 100 mW, and 8.9 mV with the rails left out (run 52).
 set handle [open $lef]
 set lines [split [read $handle] "\n"]
 close $handle
 set clipped 0
 set in_obs 0
+set supply_pin 0
+set pin_layer ""
+set moved {}
+set kept {}
+foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set supply_pin [expr {$pin in {VDD VSS}}]
+    } elseif {$supply_pin && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+        set supply_pin 0
+    }
+    if {$supply_pin} {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} {
+            if {$pin_layer ne $max_layer} {
+                continue
+            }
+        } elseif {$pin_layer ne "" && $pin_layer ne $max_layer && [regexp {^\s*RECT\s} $line]} {
+            dict lappend moved $pin_layer [string trim $line]
+            continue
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set pin_layer ""
+        }
+    }
+    lappend kept $line
+}
+set lines {}
+foreach line $kept {
+    lappend lines $line
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        dict for {layer rects} $moved {
+            lappend lines "    LAYER $layer ;"
+            foreach rect $rects {
+                lappend lines "      $rect"
+            }
+        }
+    }
+}
+puts "abstract: supply pin shapes below $max_layer made obstructions on [join [dict keys $moved] {, }]"
 set result {}
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
