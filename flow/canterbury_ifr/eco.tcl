@@ -4,7 +4,12 @@
 # routing. Its setup repair on the routed top resized 6,639 cells and added
 # 2,111 buffers, and the 26,575 nets that it routed again still held 200
 # router violations after 64 passes (run 38).
-set eco_repair_setup 0
+#
+# Sizing and threshold swaps alone then mend the last misses, on the
+# crossbar's long wires whose detailed routes came out longer than their
+# global routes (buffers of the smallest size driving 28 to 42 fF, run 58).
+set eco_repair_setup 1
+set eco_setup_sequence size,vt_swap
 
 # Nor does it repair slew and capacitance. On the top, that repair's BUFx2
 # chains on long wires into the crossbar registers, and the routes of the

@@ -116,7 +116,11 @@ for {set round 1} {$round <= 2} {incr round} {
             set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
         }
         if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
-            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+            set setup_options {}
+            if {[info exists eco_setup_sequence]} {
+                lappend setup_options -sequence $eco_setup_sequence
+            }
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_options
         }
         if {[sta::worst_slack_cmd min] < 0} {
             repair_timing -hold -hold_margin $eco_hold_margin
