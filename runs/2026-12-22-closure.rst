@@ -292,3 +292,104 @@ pending list; record fails because ``runs/signoff.csv`` holds run 50's
 setup figure and this run was made without ``--record``. The ir figures and
 their places (the x centres of banks 1 and 0) did not move with the top's
 different placement.
+
+Run 53: the clean rebuild again
+-------------------------------
+
+The cache was empty again, so every level was rebuilt from commit 56a2be0
+(eight threads). All three levels came out identical to run 52 (the
+partitions' DEF, netlist and GDS, and the top's flow reports), and the bank
+and directory whole sign-off runs on it read SIGNOFF PASS again.
+
+Run 54: skew on purpose at the order-to-crossbar paths
+------------------------------------------------------
+
+Run 52's worst paths launched from ``u_order.east_issue_index`` and
+``west_issue_index`` 49 ps after the top's mean clock arrival and were
+captured by the crossbar's bank registers 17 ps before it. Timing the
+routed top showed 189 ps of setup slack into the index registers and
+48.7 ps out of the bank registers into the banks. The tree stage now moves
+the six index registers onto a clock buffer of their own, driven from the
+tree level that brings them 50 ps ahead of the mean (473 and 449 ps against
+558 and 561 ps before), and brings each bank register's clock gate to at
+least the mean with delay buffers (none were needed). The same placement
+then read -11.0 ps after global route and -44.3 ps after the ECO, against
+-50.4 and -123.8 ps (run 52); hold stayed at -8.7 ps on ``core2_ready``.
+
+Run 55: a row strip for the core ports (not kept)
+-------------------------------------------------
+
+The directory's core ports reach the top's north pins with no row between
+them, so they have no port buffer (electrical) and no room for a hold
+buffer on ``core2_ready``. A trial grew the die to 586.44 x 390.96 um, kept
+the channels between the partitions at their size, and moved the directory
+2.16 um below the north edge, which left four rows for the port buffers.
+The partitions and the keep-out's place against the directory were
+unchanged. Its first detailed route failed on 11 shorts between core pins
+and an M6 VSS strap that now lay under them at the north edge; with the
+straps counted from the partitions' corner it routed clean. Hold then met
+(+0.5 and +4.8 ps), but setup read -131.3 and -158.1 ps, with over 170 slew
+misses on the ring inputs at global route, against 11 in run 54, so the
+trial was dropped.
+
+Runs 56 to 59: the partitions' supply pins, and sizing in the ECO
+-----------------------------------------------------------------
+
+The top's drop of 10.9% at the banks was traced in the layout tool's own
+grid analysis of run 52 with only bank 0 drawing 100 mW: 62.5 mV at the
+bank, almost unchanged with the resistance of M5 to M9 or of every via cut
+to a tenth, and 6.2 mV with every layer at a tenth. The partitions'
+abstracts carried their M1 and M2 rails as supply pin shapes, which no top
+wire or via joins, so the analysis drew each partition's current through
+those rails. With the supply pins on M5 alone the same case read 8.9 mV.
+The abstracts now keep the supply pins on M5 and make the rails
+obstructions.
+
+With that change the top's placement moved, and setup after the ECO read
+-84.5 ps (index registers 80 ps early and bank registers 20 ps late, run
+58) and -92.9 ps (50 ps and the mean, run 59), with the crossbar's long
+wires driven by the smallest buffers at 28 to 42 fF. A setup margin of
+25 ps at global route (runs 56 and 57) made it worse (-116.0 and -92.8 ps)
+and was not kept. The ECO now also repairs setup, by sizing and threshold
+swaps alone: run 58 went to -62.8 ps (TNS -1,576 ps, hold +1.0 ps) and run
+59 to -23.9 ps (TNS -234.9 ps, hold -2.8 ps on ``core2_ready``), with no
+router fault after it. Run 59 (commit 5fedbd5 and its settings of 50 ps and
+the mean) is the top's layout of record. Its worst paths are now ring inputs
+on the east edge (``ring_e_in_flit[612]`` into
+``u_ring_east.u_input_register``) whose wires cross a bank on M6, and no
+longer the crossbar.
+
+.. list-table:: The top after the ECO, the flow's own timing on extracted wires
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - 52
+     - -123.8
+     - -8,779.7
+     - -8.1
+   * - 54
+     - -44.3
+     - -3,596.1
+     - -8.7
+   * - 58
+     - -62.8
+     - -1,576.1
+     - +1.0
+   * - 59
+     - -23.9
+     - -234.9
+     - -2.8
+
+The top's whole sign-off run on run 59 (commit 5fedbd5, eight jobs, with
+``--record``) read SIGNOFF OPEN (``runs/signoff/canterbury_ifr.txt``): 26
+checks pass; slack (setup -42.1 ps at SS on 131 ring input ends, -1.46 ns
+in all; -0.1 ps of minimum period on the banks' clock pins), electrical (8
+slews over 320 ps at SS, 198 directory core ports without a buffer), ir
+(10.89% and 11.05%, the same figures as before the abstracts' change, now
+at the banks' centres) and drc (M4.S.2, the same 8 markers) are open on the
+pending list. Hold meets in both modes (+5.4 ps). Flat timing on run 59
+reads setup -33.2 ps at SS in ``func`` on the same ring inputs, and hold
++3.6 ps at FF.

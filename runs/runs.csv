@@ -62,3 +62,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 52,ifr_bank,final,-0.1,-0.1,8.1,558,0,21807,2026-12-22-closure.rst
 52,ifr_dir,final,0.0,0.0,6.2,2,0,28798,2026-12-22-closure.rst
 52,canterbury_ifr,final,-123.8,-8779.7,-8.1,12,0,185490,2026-12-22-closure.rst
+54,canterbury_ifr,final,-44.3,-3596.1,-8.7,14,0,185428,2026-12-22-closure.rst
+55,canterbury_ifr,final,-131.3,-5247.2,0.5,not recorded,0,not recorded,2026-12-22-closure.rst
+56,canterbury_ifr,final,-116.0,-5800.1,2.4,9,0,185123,2026-12-22-closure.rst
+57,canterbury_ifr,final,-92.8,-14433.4,-5.5,not recorded,0,not recorded,2026-12-22-closure.rst
+58,canterbury_ifr,final,-62.8,-1576.1,1.0,9,0,185268,2026-12-22-closure.rst
+59,canterbury_ifr,final,-23.9,-234.9,-2.8,18,0,185171,2026-12-22-closure.rst

@@ -11,7 +11,7 @@ and one directory partition (`ifr_dir`), 64 SRAM macros in all.
 
 ![Routed top level](doc/images/canterbury_ifr_route.png)
 
-The picture is the routed top (run 52 of `runs/runs.csv`, drawn by
+The picture is the routed top (run 59 of `runs/runs.csv`, drawn by
 `flow/scripts/image.tcl` in `make final-canterbury_ifr`): the four banks in
 the corners, the directory at the north, and the top's own logic in the
 region between them, beside the 40 x 40 um keep-out, with fill in the free
@@ -21,23 +21,21 @@ crossbar register toward a partition is fenced on the side of that
 partition's pins, and the channel between the north and south banks holds
 no cells.
 
-**Status: the partitions are signed off, the top is not.** A clean rebuild
-of commit 46d0575 into an empty build folder (run 52) gave the bank and the
-directory the same layouts as run 50, and their whole sign-off runs on it
-at commit 46d0575 read SIGNOFF PASS in both modes (`runs/signoff/`). The
-top did not rebuild as run 50: it placed 69,044 components against 69,209,
-as a CI build of commit 1d07287 had, so run 50's top cannot be made from
-the committed files, and run 52 is now the top's layout of record. In the
-flow's own report after its ECO, run 52's top misses setup by 123.8 ps at
-SS and hold by 8.1 ps at FF (`runs/2026-12-22-closure.rst`). The top's whole
-sign-off run on run 52 at commit 46d0575 (`runs/signoff/canterbury_ifr.txt`)
-reads SIGNOFF FAIL: 26 checks pass (faults among them now); ir, drc, slack
-and electrical are open on the pending list (setup -107.0 ps at SS on 387
-ends, hold -8.3 ps at FF on `core2_ready`, ir 10.89% and 11.05% as on run
-50, drc M4.S.2 on the same 8 markers, 199 unbuffered ports and slews over
-320 ps); and record fails, since `runs/signoff.csv` still holds run 50's
-setup figure (-56.5 ps) and the run was made without --record. Other top
-figures in this README that name run 50 are from that earlier layout.
+**Status: the partitions are signed off, the top is not.** The figures
+below come from commit 5fedbd5 (run 59) unless they name another run. The
+bank and the directory are as in runs 50 and 52, and their whole sign-off
+runs read SIGNOFF PASS in both modes (`runs/signoff/`). The top now clocks
+the order unit's issue index registers 50 ps early, its partitions'
+abstracts keep their supply pins on M5 alone, and its ECO also repairs
+setup by sizing, which took the flow's own setup after the ECO from -123.8
+ps (run 52) to -23.9 ps (`runs/2026-12-22-closure.rst`). The top's whole
+sign-off run on run 59 (`runs/signoff/canterbury_ifr.txt`) reads
+SIGNOFF OPEN: 26 checks pass, and slack (setup -42.1 ps at SS on 131 ring
+input ends, -0.1 ps of minimum period at the banks' clock pins), electrical
+(8 slews over 320 ps, 198 directory core ports without a buffer), ir
+(10.89% and 11.05%) and drc (M4.S.2, a 'tool:' row) are open on the
+pending list. Hold meets (+5.4 ps). Its figures are recorded in
+`runs/signoff.csv`.
 The RTL is frozen at 94ab875.
 
 ## Targets and results
@@ -47,20 +45,20 @@ The RTL is frozen at 94ab875.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -56.5 ps on 365 ends (sign-off, run 50), -107.0 ps on 387 ends by sign-off on run 52, the rebuilt layout of record (-123.8 ps in the flow); flat timing across the hierarchy -67.9 ps (run 50) | sign-off reports, `runs/flat_timing.txt` |
-| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +3.8 ps in both modes (sign-off, run 50), -8.3 ps at FF by sign-off on run 52 (`core2_ready` into the directory); flat timing +6.2 ps at FF and +20.0 ps at SS in both modes | sign-off reports, `runs/flat_timing.txt` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +0.5 ps, routed directory +2.4 ps, routed top -42.1 ps on 131 ends, ring inputs on the east edge (sign-off, run 59); flat timing across the hierarchy -33.2 ps on the same ports (run 59) | sign-off reports, `runs/flat_timing.txt` |
+| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.4 ps, routed directory +6.4 ps, routed top +5.4 ps in both modes (sign-off, run 59); flat timing +3.6 ps at FF and +9.8 ps at SS in both modes (run 59) | sign-off reports, `runs/flat_timing.txt` |
 | `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at every level, the top's reset synchronizer bypass included | `doc/constraints.rst`, sign-off `crossings` |
 | Modes | `func`, `shift` | both timed at SS, TT and FF in every level's sign-off run, and at SS and FF in flat timing | sign-off reports, `make flat` |
 | Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst`; sign-off's sdc check passes at every level | `constraints/`, sign-off `sdc` |
-| SLVT share | at most 35% of cells | 7.9% bank, 14.0% directory, 14.8% top, 10.5% for the whole block (run 50) | `make check-slvt` |
+| SLVT share | at most 35% of cells | 7.9% bank, 14.0% directory, 14.9% top, 10.5% for the whole block (run 59) | `make check-slvt` |
 | Starting utilization | 63% in both partitions | 62.7% bank, 63.0% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
 | Layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions routed on M2 to M5, the top on M2 to M7 | sign-off `routing` |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions and fails at the top, 10.89% on VDD and 11.05% on VSS, with each partition drawing its own run's power (626.3 mW in all); the project's own split check misses (bank 1.92% VDD and 2.19% VSS, directory 2.86% and 2.51% at an input activity of 0.5; top 6.35% over its own cells and 10.9 to 15.8% at the partitions, each drawn at one node) | sign-off reports, `signoff/pending` |
-| Cells | about 270,000 | 201,374 synthesized; 307,899 in the routed layout of every level, with scan, repair and hold buffers (fill and taps left out) | `make check-slvt` |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions and fails at the top, 10.89% on VDD and 11.05% on VSS at the banks, with each partition drawing its own run's power (626 mW in all, run 59); the project's own split check misses (bank 1.92% VDD and 2.19% VSS, directory 2.86% and 2.51% at an input activity of 0.5; top 7.66% and 6.49% over its own cells and 10.9 to 15.8% at the partitions) | sign-off reports, `signoff/pending` |
+| Cells | about 270,000 | 201,374 synthesized; 304,783 in the routed layout of every level, with scan, repair and hold buffers (fill and taps left out, run 59) | `make check-slvt` |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | top 29 of 30 (17 of 20), bank 26 of 30 (19 of 20), directory 27 of 30 (16 of 20) | sign-off `mutants` on the frozen RTL |
 | Coverage | 90% of lines and branches | top 99.76% and 99.25%, bank 100% and 100%, directory 100% and 99.32%, no exclusions | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at every level | bank and directory SIGNOFF PASS; top SIGNOFF FAIL (ir, drc and faults failed, slack and electrical open), see the status above | `signoff/pending`, `runs/signoff/` |
+| Sign-off | SIGNOFF PASS at every level | bank and directory SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, ir and drc open, run 59), see the status above | `signoff/pending`, `runs/signoff/` |
 
 Uncontended latency from the testbench (`+test=latency`), in cycles from the
 flit on the ring input pins to the stop's bit on the ack output pins:
@@ -92,85 +90,70 @@ Closed:
 * The full-size RTL of every level (`LANES` = 8), frozen at commit 94ab875
   (`doc/specification.rst`, RTL freeze), and a ten-run bench that passes at
   every level, with mutants and coverage at their bars.
-* Every level routed to GDS with no router violation (runs 50 and 52,
+* Every level routed to GDS with no router violation (run 59,
   `runs/2026-12-22-closure.rst`).
 * The bank and the directory: SIGNOFF PASS, every check in both modes
   (`runs/signoff/ifr_bank.txt`, `runs/signoff/ifr_dir.txt`).
-* At the top, lock, size, structure, design, bench, coverage, crossings,
-  equiv, rtl, grid, placement, gatesim, mutants, lvs, parasitics, corners,
-  macros, exceptions, clocks, constrained, sdc, power, routing, levels and
-  goals pass in the whole run, and faults in a run of its own
-  (`runs/signoff/canterbury_ifr.txt`). Hold meets in both modes, the
-  shift-mode miss on `rst_n` included.
+* At the top, on run 59: lock, size, structure, design, bench, equiv,
+  placement, crossings, coverage, rtl, gatesim, grid, lvs, mutants,
+  parasitics, corners, macros, exceptions, clocks, constrained, sdc, power,
+  routing, levels and goals pass in the whole run
+  (`runs/signoff/canterbury_ifr.txt`). Hold meets in both modes.
 * Flat timing across the hierarchy at SS and FF in both modes, every
   partition copy read with its own parasitics (`make flat`,
-  `runs/flat_timing.txt`): hold meets everywhere.
-* The netlist checks (`make verify`) on run 50's netlists: the scan flush
-  through every chain, the four-state reset and the equivalence proof pass
-  at every level. The top's proof folds the clock tree's copies of clock
-  gates into their originals and proves the fold in a second job.
-* The project's own checks (`make own-checks`): SLVT share and the latency
-  table pass, and so does clock arrival at the directory's port registers.
+  `runs/flat_timing.txt`, run 59): hold meets everywhere.
+* The project's own checks on run 59 (`make own-checks`): SLVT share, the
+  latency table, clock arrival at the directory's port registers and at
+  the top's registers that face the partitions pass.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-* The top's layout of record is run 52, a clean rebuild, whose flow report
-  misses setup by 123.8 ps at SS (the same order-to-crossbar paths, with
-  the capture clock 66.8 ps ahead of the launch clock, and 73 ps lost from
-  global to detailed route) and hold by 8.1 ps at FF on `core2_ready`
-  into the directory, a core port with no row beside it for a hold
-  buffer. Sign-off on it reads setup -107.0 ps and hold -8.3 ps. Flat
-  timing, the netlist checks and the own checks were not rerun on it; the
-  items below are run 50's where they name it.
-
-* The top misses setup by 56.5 ps at SS (365 ends, -4.05 ns in all): the
-  order unit's issue index through the crossbar's request multiplexer into
-  the crossbar registers beside the east banks' pins, a data path of about
-  614 ps that runs mostly on wires. Four trials of the flow did not close
-  it (runs 39, 40, 49 and 51; run 51's setup repair in the ECO now routes
-  clean, but sign-off read -68.7 ps on it). The banks' clock pins also show
-  -0.1 ps of minimum period, which the bank's timing view takes from the
-  flow's own timing of the bank (-0.1 ps, where sign-off reads +0.5 ps).
-* The top's static IR drop is 10.89% on VDD and 11.05% on VSS at the banks
-  against 2%, now that sign-off draws each partition's power. Its grid was
-  sized while the partitions drew nothing (1.89% then). The own split
-  check agrees, and also misses in the partitions (bank 1.92% and 2.19%,
+* The top misses setup by 42.1 ps at SS in sign-off (131 ends, -1.46 ns in
+  all) on ring inputs at the east edge, whose wires run from the edge pins
+  across a bank on M6 to the first cell in the top's region; flat timing
+  reads -33.2 ps on the same ports. The order-to-crossbar paths that led
+  until run 52 (-107.0 ps in sign-off) no longer lead. The banks' clock pins
+  also show -0.1 ps of minimum period, which the bank's timing view takes
+  from the flow's own timing of the bank (-0.1 ps, where sign-off reads
+  +0.5 ps).
+* The top's static IR drop is 10.89% on VDD and 11.05% on VSS at the
+  banks' nodes against 2%, with each partition drawing its own run's power.
+  The partitions' abstracts now keep their supply pins on M5 alone, since
+  their M1 and M2 rails carried each partition's current in the layout
+  tool's own analysis (62.5 mV at a 100 mW bank, 8.9 mV without them), but
+  sign-off's figure did not move and its cause was not found. The own
+  split check also misses in the partitions (bank 1.92% and 2.19%,
   directory 2.86% and 2.51%, against 1%) and over the top's own cells
-  (6.35% and 6.46% against 2%, worst just below the keep-out, which no grid
+  (7.66% and 6.49% against 2%, worst beside the keep-out, which no grid
   below M7 may enter).
-* The top's electrical check finds 14 pins over the 320 ps slew limit at
-  SS on long nets, down from 141 with the global-route stage's repair, and
-  195 ports with no buffer before logic: the directory's core ports, which
-  run straight to the top's north pins. The directory stands on the die's
-  north edge and buffers them itself, and a row for the top's buffers
-  would need the directory lower than the 6 um channel above the keep-out
-  allows.
+* The top's electrical check finds 8 pins over the 320 ps slew limit at
+  SS, the first cells of ring input nets that cross a bank, and 198 ports
+  with no buffer before logic: the directory's core ports, which run
+  straight to the top's north pins. The directory stands on the die's
+  north edge and buffers them itself. A trial with four rows above the
+  directory (run 55) buffered them and met hold, but missed setup by 131
+  to 158 ps and was not kept.
 * The top's drc check fails M4.S.2 on 8 markers between signal wires at
   the pins of SRAMs inside banks 0 and 1 and the vias of those SRAMs'
   supply pins. The bank's own drc check takes such markers as the SRAM
   abstract's own, and the top's counts them, so the row's reason starts
-  with 'tool:', and `make check-drc-pins` stands in and passes. The check
-  ran on 453 of the die's 2,262 windows.
+  with 'tool:', and `make check-drc-pins` stands in.
 * Own clock check: at SS 56 of the bank's 1,880 port registers lie more
-  than 15 ps from its stated insertion (within a 28.6 ps spread), and the
-  top registers that face the partitions lie up to 27 ps from the
-  partitions' registers (8 misses over the three corners).
-* Flat timing across the hierarchy misses setup by 67.9 ps at SS in
-  `func` on the same top paths; hold meets.
+  than 15 ps from its stated insertion (within a 28.6 ps spread).
 * Known weaknesses: the bank meets setup by 0.5 ps and hold by 4.4 ps, and
   reaches the mutant bar exactly (26 of 30); survivors are single ECC
   columns and four mutants that the ports cannot see, each with its reason
   in the sign-off run's notes. The top's equivalence proof takes copies of
-  a clock gate to power up alike. The own IR check draws each partition at
-  one node of the top's grid. The ring pins use 69% of the M6 tracks on
-  each side edge, and detailed routing and the ECO need further runs to
-  clear via spacing faults at them. The top's placement is not repeated
-  exactly: a clean build placed it differently from run 50 on inputs of
-  the same content (69,044 against 69,209 components after placement), so
-  the layout of record is not the one that a clean build of its commit
-  makes. The bench takes 28 to 34 s of sign-off's 40 s.
+  a clock gate to power up alike. The top's flow reads hold -2.8 ps at FF
+  on `core2_ready` through the directory's timing view, where sign-off and
+  flat timing meet. The ring pins use 69% of the M6 tracks on each side
+  edge. The top's results move by tens of picoseconds with small changes
+  of its inputs (runs 54 to 59 read -23.9 to -116.0 ps after the ECO), so a
+  single run's setup figure is not a margin. The bench takes 28 to 34 s of
+  sign-off's 40 s. `make verify` was not rerun on run 59; its last run is
+  on run 50's netlists.
 * The plan's 270,000 cells were an overestimate at synthesis (201,374);
-  with scan, repair and hold buffers the layout holds 307,899.
+  with scan, repair and hold buffers the layout holds 304,783.
 
 ## Using the repository
 
