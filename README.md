@@ -102,6 +102,10 @@ Closed:
 * Flat timing across the hierarchy at SS and FF in both modes, every
   partition copy read with its own parasitics (`make flat`,
   `runs/flat_timing.txt`, run 59): hold meets everywhere.
+* The netlist checks (`make verify`) on run 59's netlists: the scan flush
+  through every chain, the four-state reset and the equivalence proof pass
+  at every level (9 checks). The top's proof folds the clock tree's copies
+  of clock gates into their originals and proves the fold in a second job.
 * The project's own checks on run 59 (`make own-checks`): SLVT share, the
   latency table, clock arrival at the directory's port registers and at
   the top's registers that face the partitions pass.
@@ -111,7 +115,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 * The top misses setup by 42.1 ps at SS in sign-off (131 ends, -1.46 ns in
   all) on ring inputs at the east edge, whose wires run from the edge pins
   across a bank on M6 to the first cell in the top's region; flat timing
-  reads -33.2 ps on the same ports. The order-to-crossbar paths that led
+  reads -33.2 ps on the same ports. The worst of them carries two hold
+  buffers (120 ps at SS) that the flow's hold repair put in before
+  sign-off's port timing was read, and the ECO takes hold buffers off only
+  paths that missed before its own reroute. The order-to-crossbar paths that led
   until run 52 (-107.0 ps in sign-off) no longer lead. The banks' clock pins
   also show -0.1 ps of minimum period, which the bank's timing view takes
   from the flow's own timing of the bank (-0.1 ps, where sign-off reads
@@ -150,8 +157,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   edge. The top's results move by tens of picoseconds with small changes
   of its inputs (runs 54 to 59 read -23.9 to -116.0 ps after the ECO), so a
   single run's setup figure is not a margin. The bench takes 28 to 34 s of
-  sign-off's 40 s. `make verify` was not rerun on run 59; its last run is
-  on run 50's netlists.
+  sign-off's 40 s.
 * The plan's 270,000 cells were an overestimate at synthesis (201,374);
   with scan, repair and hold buffers the layout holds 304,783.
 
