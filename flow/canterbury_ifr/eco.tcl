@@ -21,3 +21,8 @@ set eco_repair_design 0
 # without them. The ring input registers' paths into the buffer entries
 # carried 297 ps of buffers on a single gate of logic (run 43).
 set eco_trim_hold_buffers 1
+
+# It trims them again after its first reroute. A ring input carried two hold
+# buffers (120 ps at SS) into a setup miss of 42.1 ps in sign-off, which
+# appeared only once the first round's routes were in (run 59).
+set eco_trim_again 1

@@ -41,12 +41,51 @@ proc pin_min_arrival {pin} {
     expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
 }
 
+# Take hold buffers off the paths that miss setup, where hold keeps room
+# without them
+proc trim_hold_buffers {} {
+    global eco_trim_hold_buffers eco_setup_margin eco_hold_margin
+    if {[info exists eco_trim_hold_buffers] && $eco_trim_hold_buffers} {
+        set trimmed 0
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set candidates {}
+            foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+                foreach pin [[$end path] pins] {
+                    if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> inst]} {
+                        lappend candidates $inst
+                    }
+                }
+            }
+            set removed 0
+            foreach inst [lsort -unique $candidates] {
+                set output [get_pins -quiet $inst/Y]
+                if {$output eq ""} {
+                    continue
+                }
+                set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
+                if {[get_property $output slack_min] - $delay >= $eco_hold_margin + 6} {
+                    remove_buffers $inst
+                    incr removed
+                }
+            }
+            puts "eco: pass $pass took $removed of [llength [lsort -unique $candidates]] hold buffers off paths that miss setup"
+            incr trimmed $removed
+            if {!$removed} {
+                break
+            }
+        }
+        report_wns -digits 1
+        report_worst_slack -min -digits 1
+    }
+}
+
 # A second round mends hold alone where the routes of the first left it
 # missing (-1.4 ps at FF on a bank input that the first round's repair had
 # padded to +7.9 ps on its estimate, run 48).
 for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1} {
-        if {[sta::worst_slack_cmd min] >= 0} {
+        set trim_again [expr {[info exists eco_trim_again] && $eco_trim_again && [sta::worst_slack_cmd max] < 0}]
+        if {[sta::worst_slack_cmd min] >= 0 && !$trim_again} {
             break
         }
         puts "eco: round $round, hold again"
@@ -77,38 +116,7 @@ for {set round 1} {$round <= 2} {incr round} {
         # wires some of that padding costs setup alone (three buffers, 98 ps at SS,
         # on an input that missed by 0.2 ps on the routed directory with 35.7 ps of
         # hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
-        if {[info exists eco_trim_hold_buffers] && $eco_trim_hold_buffers} {
-            set trimmed 0
-            for {set pass 1} {$pass <= 3} {incr pass} {
-                set candidates {}
-                foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-                    foreach pin [[$end path] pins] {
-                        if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> inst]} {
-                            lappend candidates $inst
-                        }
-                    }
-                }
-                set removed 0
-                foreach inst [lsort -unique $candidates] {
-                    set output [get_pins -quiet $inst/Y]
-                    if {$output eq ""} {
-                        continue
-                    }
-                    set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
-                    if {[get_property $output slack_min] - $delay >= $eco_hold_margin + 6} {
-                        remove_buffers $inst
-                        incr removed
-                    }
-                }
-                puts "eco: pass $pass took $removed of [llength [lsort -unique $candidates]] hold buffers off paths that miss setup"
-                incr trimmed $removed
-                if {!$removed} {
-                    break
-                }
-            }
-            report_wns -digits 1
-            report_worst_slack -min -digits 1
-        }
+        trim_hold_buffers
 
         # Repair setup and hold where they miss. A level may leave setup to the
         # stages before detailed routing (eco_repair_setup).
@@ -126,6 +134,12 @@ for {set round 1} {$round <= 2} {incr round} {
             repair_timing -hold -hold_margin $eco_hold_margin
         }
     } else {
+        # Trim hold buffers again on the paths that the first round's routes
+        # left missing setup, where a level asks for it (eco_trim_again)
+        if {$trim_again} {
+            trim_hold_buffers
+        }
+
         # Mend the ends that miss, and pad no others: padding every end
         # under the margin again took 1,515 more buffers and setup from
         # +0.1 to -16.1 ps on the bank (scratch ECO of run 48)
