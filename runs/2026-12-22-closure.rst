@@ -393,3 +393,26 @@ at the banks' centres) and drc (M4.S.2, the same 8 markers) are open on the
 pending list. Hold meets in both modes (+5.4 ps). Flat timing on run 59
 reads setup -33.2 ps at SS in ``func`` on the same ring inputs, and hold
 +3.6 ps at FF.
+
+Run 60: hold buffers trimmed after the ECO's first reroute
+----------------------------------------------------------
+
+Run 59's worst paths in sign-off were ring inputs that missed only once the
+ECO's first round had rerouted 11,459 nets; its trim of hold buffers had
+found none on failing paths before that. The ECO's second round now trims
+them again where the level asks for it and setup still misses: it took 15
+of 19 hold buffers off ring input paths, and the flow's setup after the ECO
+went from -23.9 to -14.6 ps (TNS -234.9 to -120.5 ps), with hold at -2.8 ps
+on ``core2_ready`` through the directory's view as before. The partitions'
+ECO, which does not ask for the second trim, came out unchanged. Run 60
+(commit ea322ad) is the top's layout of record.
+
+The top's whole sign-off run on run 60 (commit ea322ad, eight jobs, with
+``--record``) read SIGNOFF OPEN (``runs/signoff/canterbury_ifr.txt``), with
+the same open checks as on run 59: setup -38.9 ps at SS on 134 ring input
+ends (-1.28 ns in all), -0.1 ps of minimum period on the banks' clock pins,
+8 slews over 320 ps and 198 directory core ports without a buffer, ir
+10.89% and 11.05%, and the 8 M4.S.2 markers. Hold meets (+5.4 ps). Flat
+timing on run 60 reads setup -23.7 ps at SS in ``func`` and hold +3.9 ps at
+FF, ``make verify`` passes its 9 checks, and the own checks read as on run
+59.

@@ -68,3 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 57,canterbury_ifr,final,-92.8,-14433.4,-5.5,not recorded,0,not recorded,2026-12-22-closure.rst
 58,canterbury_ifr,final,-62.8,-1576.1,1.0,9,0,185268,2026-12-22-closure.rst
 59,canterbury_ifr,final,-23.9,-234.9,-2.8,18,0,185171,2026-12-22-closure.rst
+60,canterbury_ifr,final,-14.6,-120.5,-2.8,18,0,185170,2026-12-22-closure.rst
