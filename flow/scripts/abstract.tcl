@@ -66,6 +66,51 @@ foreach line $kept {
     }
 }
 puts "abstract: supply pin shapes below $max_layer made obstructions on [join [dict keys $moved] {, }]"
+
+# Cut each supply strap on the top layer into pin shapes of about one
+# pitch of the top's M6 straps. The top's drop analysis feeds a block's
+# current in at the middle of each of its pin shapes: with straps the
+# partition's full height, a bank's 100 mW entered at one row of M5 to M6
+# vias across its middle, 76 mV below the supply (run 60); with shapes cut
+# so, the same analysis read about 10 mV there.
+set segment_um 10.8
+set cut {}
+set pieces 0
+set supply_pin 0
+set pin_layer ""
+foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set supply_pin [expr {$pin in {VDD VSS}}]
+    } elseif {$supply_pin && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+        set supply_pin 0
+    }
+    if {$supply_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} {
+        lappend cut $line
+        continue
+    }
+    if {$supply_pin && $pin_layer eq $max_layer
+        && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+        set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+        set start [expr {round(($vertical ? $y0 : $x0) * $dbu)}]
+        set end [expr {round(($vertical ? $y1 : $x1) * $dbu)}]
+        set count [expr {max(1, int(round(double($end - $start) / ($segment_um * $dbu))))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set from [expr {double($start + ($end - $start) * $i / $count) / $dbu}]
+            set to [expr {double($start + ($end - $start) * ($i + 1) / $count) / $dbu}]
+            if {$vertical} {
+                set box [list $x0 $from $x1 $to]
+            } else {
+                set box [list $from $y0 $to $y1]
+            }
+            lappend cut "$head[join [lmap value $box {format %.3f $value}] { }]$tail"
+            incr pieces
+        }
+        continue
+    }
+    lappend cut $line
+}
+set lines $cut
+puts "abstract: supply straps on $max_layer cut into $pieces pin shapes of about $segment_um um"
 set result {}
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
