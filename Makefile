@@ -44,7 +44,7 @@ CTS_SCRIPTS := flow/scripts/cts.tcl $(PNR_HOOKS)/cts.tcl
 GRT_SCRIPTS := flow/scripts/global_route.tcl
 DRT_SCRIPTS := flow/scripts/detail_route.tcl
 ECO_SCRIPTS := flow/scripts/eco.tcl
-FINAL_SCRIPTS := flow/scripts/final.tcl flow/gds.py
+FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/macro_vias.tcl flow/gds.py
 
 .PHONY: all synth plan place abstract images check cells bench model route flat signoff power-sources FORCE
 all: place

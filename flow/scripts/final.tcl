@@ -6,6 +6,15 @@ set reports $out/reports
 file mkdir $reports
 read_db $::env(IN_DB)
 
+# Supply vias too close to an SRAM's signal pins
+source $::env(FLOW_DIR)/scripts/macro_vias.tcl
+if {[llength $macros]} {
+    remove_macro_edge_vias $macros 0.040
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
 # Fill the rows
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 global_connect
