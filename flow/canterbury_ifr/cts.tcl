@@ -21,6 +21,13 @@ set hold_margin 6
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 15
 
+# The directory's core inputs come straight from the top's pins, with no
+# row for a hold buffer between, and their hold follows the directory's
+# clock pin: -8.9 ps at SS on core_ready[2] with that pin 11.4 ps after its
+# aim (run 62), against 32 ps or more of setup on those inputs. Its clock
+# pin aims 20 ps early.
+set partition_clock_offset {ifr_dir -20}
+
 # Skew on purpose across the die. The issue index registers select the
 # entry that the crossbar registers load, and that path crosses the die to
 # the east banks' pins (-123.8 ps at SS in run 52, with its launch clock

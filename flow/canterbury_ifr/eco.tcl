@@ -26,3 +26,29 @@ set eco_trim_hold_buffers 1
 # buffers (120 ps at SS) into a setup miss of 42.1 ps in sign-off, which
 # appeared only once the first round's routes were in (run 59).
 set eco_trim_again 1
+
+# Sign-off times the inputs whose wires cross a bank on M6 from the edge
+# pins slower than the ECO's own timer: the drive cell's delay into 40 to
+# 46 fF of wire reads 92.9 to 103.2 ps there, and 38.4 to 42.3 ps in the
+# flow, on extractions within 5% of each other. On run 60 ring_e_in_flit[250]
+# read -38.9 ps in sign-off and -10.6 ps in the flow; on run 61, with these
+# inputs timed 30 ps over budget in the ECO, ring_w_in_flit[597] read
+# -11.9 ps in sign-off and +27.3 ps in the flow. The ECO times the ring, ack
+# and strap inputs with 45 ps more of input delay than the specification's
+# 330 ps, so that its hold buffer trim and setup repair reach them. The
+# final report reads the constraints as written.
+set eco_input_margin 45
+set_input_delay {*}$clk_mean -max [expr {330 + $eco_input_margin}] [concat $ring_inputs $ack_inputs $static_inputs]
+puts "eco: ring, ack and strap inputs timed with $eco_input_margin ps over their budget"
+
+# Setup is mended again by sizing and threshold swaps where the first
+# round's routes left it missing
+set eco_setup_again_sequence size,vt_swap
+
+# Slew is repaired on the nets within 15% of the cells' 320 ps limit alone.
+# Sign-off read 358 ps on a crossbar register's input after run 61, whose
+# ECO repaired no slew, and a repair of the whole top took setup from -88.0
+# to -265.0 ps (run 42).
+set eco_slew_limit 320
+set eco_slew_margin 15
+

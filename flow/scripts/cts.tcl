@@ -188,6 +188,9 @@ if {[llength $partition_insts]} {
         close $handle
         set name [$inst getName]
         set target [expr {$register_mean - $insertion}]
+        if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset $partition]} {
+            set target [expr {$target + [dict get $partition_clock_offset $partition]}]
+        }
         set added 0
         while {1} {
             set arrival [nominal_arrival [get_pins $name/clk]]

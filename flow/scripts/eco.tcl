@@ -79,13 +79,53 @@ proc trim_hold_buffers {} {
     }
 }
 
+# Repair slew on the nets that come within the margin of the limit, and on
+# no others. Nets from input ports are left out: their first cell already
+# stands at the nearest row.
+proc repair_slew_nets {limit margin} {
+    set block [ord::get_db_block]
+    set bound [expr {$limit * (100.0 - $margin) / 100.0}]
+    set chosen {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [exact_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $bound} {
+                dict set chosen [$net getName] 1
+                break
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $chosen [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "eco: slew repair on [dict size $chosen] nets over $bound ps"
+    repair_design -slew_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+proc exact_pin {inst_name pin_name} {
+    get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name
+}
+
 # A second round mends hold alone where the routes of the first left it
 # missing (-1.4 ps at FF on a bank input that the first round's repair had
 # padded to +7.9 ps on its estimate, run 48).
 for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1} {
         set trim_again [expr {[info exists eco_trim_again] && $eco_trim_again && [sta::worst_slack_cmd max] < 0}]
-        if {[sta::worst_slack_cmd min] >= 0 && !$trim_again} {
+        set setup_again [expr {[info exists eco_setup_again_sequence] && [sta::worst_slack_cmd max] < 0}]
+        if {[sta::worst_slack_cmd min] >= 0 && !$trim_again && !$setup_again} {
             break
         }
         puts "eco: round $round, hold again"
@@ -118,6 +158,12 @@ for {set round 1} {$round <= 2} {incr round} {
         # hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
         trim_hold_buffers
 
+        # Repair slew on the nets near its limit alone, where a level asks
+        # for it (eco_slew_margin, in percent of the limit)
+        if {[info exists eco_slew_margin]} {
+            repair_slew_nets $eco_slew_limit $eco_slew_margin
+        }
+
         # Repair setup and hold where they miss. A level may leave setup to the
         # stages before detailed routing (eco_repair_setup).
         if {![info exists eco_repair_setup]} {
@@ -138,6 +184,14 @@ for {set round 1} {$round <= 2} {incr round} {
         # left missing setup, where a level asks for it (eco_trim_again)
         if {$trim_again} {
             trim_hold_buffers
+        }
+
+        # Mend setup again where the first round's routes left it missing,
+        # by the moves that a level names (eco_setup_again_sequence)
+        if {$setup_again} {
+            puts "eco: round $round, setup again by $eco_setup_again_sequence"
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $eco_setup_again_sequence
+            report_wns -digits 1
         }
 
         # Mend the ends that miss, and pad no others: padding every end
