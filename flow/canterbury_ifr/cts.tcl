@@ -21,12 +21,16 @@ set hold_margin 6
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 15
 
-# The directory's core inputs come straight from the top's pins, with no
-# row for a hold buffer between, and their hold follows the directory's
-# clock pin: -8.9 ps at SS on core_ready[2] with that pin 11.4 ps after its
-# aim (run 62), against 32 ps or more of setup on those inputs. Its clock
-# pin aims 20 ps early.
-set partition_clock_offset {ifr_dir -20}
+# The partitions' clock pins aim early. The directory's core ports run
+# straight to the top's pins, with no row for a buffer between, so its pin
+# must fall in a window: its core inputs missed hold by 12.2 ps at FF with
+# the pin 11.4 ps late (run 62), and setup by 31.6 ps at SS with the pin
+# 31 ps early (run 65), and met both 12.7 ps early (run 63). Paths from the partitions' outputs into
+# the trackers missed setup by 9.4 to 14.6 ps with the pins 7 to 19 ps late
+# (runs 63 and 64), against 28 ps or more of setup into them. A faster
+# buffer may take the last step, where the first choice overshoots.
+set partition_clock_offset {ifr_dir -13 ifr_bank -10}
+set partition_delay_fast_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Skew on purpose across the die. The issue index registers select the
 # entry that the crossbar registers load, and that path crosses the die to

@@ -210,7 +210,45 @@ if {[llength $partition_insts]} {
             [[$inst findITerm clk] getNet] setSigType CLOCK
             incr added
             estimate_parasitics -placement
+
+            # Past the aim, try the faster buffers for this last step, and none,
+            # and keep whichever leaves the pin nearest the aim
+            set after [nominal_arrival [get_pins $name/clk]]
+            if {$after > $target} {
+                set pin [$inst findITerm clk]
+                set delay_net [$pin getNet]
+                foreach iterm [$delay_net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set delay_buffer [$iterm getInst]
+                    }
+                }
+                set best_cell [[$delay_buffer getMaster] getName]
+                set best_error [expr {abs($after - $target)}]
+                if {[info exists partition_delay_fast_buffers]} {
+                    foreach cell $partition_delay_fast_buffers {
+                        $delay_buffer swapMaster [[ord::get_db] findMaster $cell]
+                        estimate_parasitics -placement
+                        set trial [nominal_arrival [get_pins $name/clk]]
+                        if {abs($trial - $target) < $best_error} {
+                            set best_error [expr {abs($trial - $target)}]
+                            set best_cell $cell
+                        }
+                    }
+                    $delay_buffer swapMaster [[ord::get_db] findMaster $best_cell]
+                }
+                if {abs($arrival - $target) < $best_error} {
+                    set source [[$delay_buffer findITerm A] getNet]
+                    $pin disconnect
+                    $pin connect $source
+                    odb::dbInst_destroy $delay_buffer
+                    odb::dbNet_destroy $delay_net
+                    incr added -1
+                }
+                estimate_parasitics -placement
+                break
+            }
         }
+        set arrival [nominal_arrival [get_pins $name/clk]]
         puts [format "cts: %s clock pin at %.1f ps after %d delay buffers, aim %.1f ps (insertion %.1f ps)" \
             $name $arrival $added $target $insertion]
     }
