@@ -52,3 +52,7 @@ set eco_setup_again_sequence size,vt_swap
 set eco_slew_limit 320
 set eco_slew_margin 15
 
+# Setup is repaired to 8 ps in the ECO's own timing. After run 63, sign-off
+# read -9.4 ps on 41 ends from partition outputs into the trackers and from
+# the order unit into the crossbar, which the ECO had left within 2 ps.
+set eco_setup_margin 8

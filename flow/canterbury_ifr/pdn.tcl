@@ -11,11 +11,13 @@ set strap_offset 4.0
 
 # Standard cell rails, and M5 straps in the top's own region. The partitions
 # obstruct M1 to M5, so these stop at their edges. The supply pins are the M9
-# straps, where the bumps land.
+# straps, where the bumps land. The M5 straps are 0.216 um wide, for more via
+# cuts down to the rails: with 0.12 um the cells at the keep-out's south edge
+# dropped 14.9 mV, 2.1% of the supply (run 62).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.376 -offset 1.5
 
 # M6 and M7 straps over the whole die, which meet the partitions' M5 pins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
