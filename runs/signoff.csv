@@ -16,18 +16,18 @@ canterbury_ifr,timed_endpoints,84078
 canterbury_ifr,wire_length_um,1.9432e+06
 ifr_bank,bench_flits_per_cycle,2
 ifr_bank,bench_latency_cycles,14
-ifr_bank,cell_area_um2,7602.87
+ifr_bank,cell_area_um2,7602.61
 ifr_bank,core_area_um2,32147.9
 ifr_bank,die_area_um2,32147.9
 ifr_bank,excepted_endpoints,0
 ifr_bank,exceptions,2
-ifr_bank,hold_slack_ns,0.004436
+ifr_bank,hold_slack_ns,0.004521
 ifr_bank,period_ns,0.666
-ifr_bank,power_mw,100.39
-ifr_bank,setup_slack_ns,0.000477
+ifr_bank,power_mw,100.389
+ifr_bank,setup_slack_ns,0.002285
 ifr_bank,synth_cells,30464
 ifr_bank,timed_endpoints,47284
-ifr_bank,wire_length_um,431886
+ifr_bank,wire_length_um,431878
 ifr_dir,bench_flits_per_cycle,2
 ifr_dir,bench_latency_cycles,14
 ifr_dir,cell_area_um2,6118.42
