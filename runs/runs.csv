@@ -69,3 +69,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 58,canterbury_ifr,final,-62.8,-1576.1,1.0,9,0,185268,2026-12-22-closure.rst
 59,canterbury_ifr,final,-23.9,-234.9,-2.8,18,0,185171,2026-12-22-closure.rst
 60,canterbury_ifr,final,-14.6,-120.5,-2.8,18,0,185170,2026-12-22-closure.rst
+61,canterbury_ifr,final,-9.3,-36.0,-0.7,not recorded,0,185359,2026-12-23-closure.rst
+62,ifr_bank,final,0.0,0.0,8.1,934,0,21807,2026-12-23-closure.rst
+62,canterbury_ifr,final,-19.3,-1777.5,-12.7,11,0,185460,2026-12-23-closure.rst
+63,canterbury_ifr,final,-13.3,-787.4,1.7,not recorded,0,not recorded,2026-12-23-closure.rst
+64,canterbury_ifr,final,-15.0,-972.0,6.9,9,0,185297,2026-12-23-closure.rst
+65,canterbury_ifr,final,-31.8,-711.0,-3.5,5,0,185557,2026-12-23-closure.rst
+66,canterbury_ifr,final,-18.2,-1125.9,3.0,17,0,185477,2026-12-23-closure.rst
+67,canterbury_ifr,place,not run,not run,not run,not run,not run,not run,2026-12-23-closure.rst
