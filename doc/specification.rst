@@ -192,8 +192,9 @@ macros leave.
    * - ``canterbury_ifr``
      - 579.960 x 386.640
      - none of its own
-     - aspect 1.500; banks in the corners, the directory at the north, the
-       top region (213.84 x 169.45 um) south of it
+     - aspect 1.500; banks in the corners, the directory at the north
+       below a 2.16 um strip of rows for its core ports' buffers, the top
+       region (213.84 x 167.29 um) south of it
 
 In the bank, the way 0 and way 1 macros of each 128-bit slice face one
 channel from its two sides (way 0 facing east, way 1 west), because each ECC
@@ -216,8 +217,13 @@ and south banks is 10.8 um, which keeps the top on the row grid, and the
 channels beside the directory are 11.988 um, both within the 12 um limit.
 The keep-out spans 327.976 to 367.976 um in x and 134.656 to 174.656 um in
 y, centred at 60% of the width and 40% of the height. Its upper edge lies
-6.78 um below the directory's lower edge at 181.44 um, so no partition holds
-a hole. The keep-out holds a placement blockage and routing obstructions on
+4.62 um below the directory's lower edge at 179.28 um, so no partition holds
+a hole. The directory stands 2.16 um (eight rows) short of the north edge,
+and those rows hold the buffers of the core ports, whose pins lie on that
+edge. One M6 strap pair runs along them, since no strap of the 10.8 um
+pitch crosses them. When the directory's synthesized area needs more height
+than the keep-out leaves, the directory may fill up to 65% of its die before
+the banks grow. The keep-out holds a placement blockage and routing obstructions on
 M1 to M6.
 
 Ring and ack pins stand on M6 on the west and east edges, below the
@@ -231,11 +237,10 @@ lower edge on the side of its partition's pins: those of banks 0 and 2 and
 of half 0 along the region's west edge, those of banks 1 and 3 and of half 1
 in the strip between the keep-out and the region's east edge. Pins level with
 the keep-out, and crossbar registers left of it, sent the westbound bus and
-the east banks' buses through the 6.78 um between the keep-out and the
+the east banks' buses through the 6.78 um then left between the keep-out and the
 directory, which global route could not fill (design review finding B7).
-Ports whose pins lie over a partition get no port buffer, and the middle
-channel holds no cells, because no row lies under such a pin and
-legalization had put those buffers in the middle channel, off the straight
+Every port has a buffer. The middle channel holds no cells, because
+legalization had put the buffers of pins over a bank there, off the straight
 wire. Core pins are on M7 over the directory, and the APB, scan, clock, reset
 and ``stop_id`` pins on M5 along the south edge.
 

@@ -16,6 +16,18 @@ KEEPOUT_CENTRE = (0.6, 0.4)
 # Rows shorter than this beside a macro get no tap cells.
 MIN_BAND = 14.0
 
+# Rows between the directory and the die's north edge, for the buffers of the
+# core ports, whose pins lie on that edge over the directory.
+PORT_STRIP = 2.16
+
+# Rows between the keep-out and the directory, which carry the wires that
+# pass north of the keep-out below M7.
+KEEPOUT_CLEARANCE = 4.32
+
+# The directory may fill up to this much of its die before the banks grow to
+# make room for it.
+DIR_MAX_UTILIZATION = 0.65
+
 # Placement grid: heights in rows of 0.27 um that are also whole M4 pitches,
 # widths in sites of 0.054 um that are also whole M5 and M7 pitches.
 HEIGHT_STEP = 2.16
@@ -78,6 +90,10 @@ def cell_areas(counts, sizes):
 
 def snap(value, step):
     return round(round(value / step) * step, 4)
+
+
+def snap_down(value, step):
+    return round(int(value / step + 1e-9) * step, 4)
 
 
 def snap_up(value, step):
@@ -157,9 +173,12 @@ def main():
             continue
         dir_height = snap_up(areas["ifr_dir"] / dir_width, HEIGHT_STEP)
         keepout_top = KEEPOUT_CENTRE[1] * height + KEEPOUT / 2
-        dir_bottom = height - dir_height
+        fit = snap_down(height - PORT_STRIP - keepout_top - KEEPOUT_CLEARANCE, HEIGHT_STEP)
+        if fit < dir_height and areas["ifr_dir"] * UTILIZATION / (dir_width * fit) <= DIR_MAX_UTILIZATION:
+            dir_height = fit
+        dir_bottom = height - PORT_STRIP - dir_height
         dir_band = dir_height - dir_columns_height
-        if dir_bottom >= keepout_top + CHANNEL / 2 and dir_height >= dir_columns_height and \
+        if dir_bottom >= keepout_top + KEEPOUT_CLEARANCE and dir_height >= dir_columns_height and \
                 (dir_band == 0.0 or dir_band >= MIN_BAND):
             best = (band, bank_width, bank_height, width, height, dir_width, dir_height)
             break
@@ -174,7 +193,7 @@ def main():
     side_channel = round((width - 2 * bank_width - dir_width) / 2, 4)
     keepout_x = KEEPOUT_CENTRE[0] * width
     keepout_y = KEEPOUT_CENTRE[1] * height
-    region_height = height - dir_height - side_channel
+    region_height = height - PORT_STRIP - dir_height - side_channel
 
     say(f"bank die {bank_width:.3f} x {bank_height:.3f} um, "
         f"utilization {areas['ifr_bank'] * UTILIZATION / (bank_width * bank_height):.1%}")
@@ -185,7 +204,8 @@ def main():
         f"channels {middle_channel:.3f} um between the north and south banks and {side_channel:.3f} um "
         f"beside the directory and the top region")
     say(f"keep-out {KEEPOUT:.0f} x {KEEPOUT:.0f} um centred at ({keepout_x:.2f}, {keepout_y:.2f}), "
-        f"top edge {keepout_y + KEEPOUT / 2:.2f}, directory lower edge {height - dir_height:.2f}")
+        f"top edge {keepout_y + KEEPOUT / 2:.2f}, directory lower edge {height - PORT_STRIP - dir_height:.2f}, "
+        f"{PORT_STRIP:.2f} um of rows above the directory for the core ports' buffers")
     say(f"top region {dir_width:.2f} x {region_height:.2f} um south of the directory")
 
     if args.top:
@@ -207,6 +227,7 @@ def main():
     write_if_changed(os.path.join(args.out, "canterbury_ifr.tcl"),
                      f"set die_width {width}\nset die_height {height}\n"
                      f"set middle_channel {middle_channel}\nset side_channel {side_channel}\n"
+                     f"set port_strip {PORT_STRIP}\n"
                      f"set keepout {{{keepout_x - KEEPOUT / 2:.3f} {keepout_y - KEEPOUT / 2:.3f} "
                      f"{keepout_x + KEEPOUT / 2:.3f} {keepout_y + KEEPOUT / 2:.3f}}}\n")
     write_if_changed(os.path.join(args.out, "plan.txt"), "\n".join(report) + "\n")

@@ -13,9 +13,10 @@ set dbu [$block getDefUnits]
 # Partitions
 # The banks stand in the four corners, mirrored so that their ports face the
 # middle of the die and their request pins the channel between the north and
-# south banks. The directory stands at the north edge between the north banks,
-# its core ports facing north, and the top's own logic fills the region south
-# of it between the south banks.
+# south banks. The directory stands between the north banks, its core ports
+# facing north, a strip of rows short of the north edge that holds the core
+# ports' buffers, and the top's own logic fills the region south of it
+# between the south banks.
 set macro_halo 1.0
 set banks [macros_of ifr_bank]
 set directory [macros_of ifr_dir]
@@ -39,7 +40,7 @@ foreach bank $banks corner $corners {
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
 }
 set dir_x [expr {$bank_width + $side_channel}]
-set dir_y [expr {$die_height - $dir_height}]
+set dir_y [expr {$die_height - $port_strip - $dir_height}]
 place_macro -macro_name [[lindex $directory 0] getName] -location [list $dir_x $dir_y] -orientation R0
 
 # Cut the rows across a box in um, keeping their parts on either side
@@ -121,7 +122,7 @@ puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 # the keep-out (-170.2 ps into an unfenced half 1 register, run 34).
 set region_left [expr {$bank_width + $side_channel}]
 set region_right [expr {$die_width - $bank_width - $side_channel}]
-set region_top [expr {$die_height - $dir_height - $side_channel}]
+set region_top [expr {$dir_y - $side_channel}]
 set fence_width 25.0
 set keepout_bottom [lindex $keepout 1]
 set keepout_right [lindex $keepout 2]

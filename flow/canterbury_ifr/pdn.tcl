@@ -23,6 +23,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.376 -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
+# One M6 pair along the rows between the directory and the north edge, which
+# no strap of the main pitch crosses, so that their M5 straps reach the mesh.
+# It keeps to the strip's lower half, clear of the core pins on the edge.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ifr_dir"} {
+        continue
+    }
+    set dir_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    if {$die_top - $dir_top > 1.0} {
+        add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+            -offset [expr {$dir_top + 0.3}] -number_of_straps 1
+        puts [format "pdn: M6 pair at %.3f um in the rows above the directory" [expr {$dir_top + 0.3}]]
+    }
+}
+
 # M8 and M9 mesh under the bumps
 set half_pitch [expr {$bump_pitch / 2}]
 foreach {net centre} [list VDD $half_pitch VSS $bump_pitch] {
@@ -48,8 +66,6 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 # Write the bump feed points for the static IR drop check: layer, x and y of
 # points on each net's M9 straps under its pads.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]

@@ -38,36 +38,6 @@ puts "place: $stitched flops on scan chains"
 # Buffer the ports
 buffer_ports
 
-# Take the buffers off ports wired straight to a partition's pin, which
-# buffers its own ports. At the top the partitions cover the die edge under
-# those pins, so such a buffer stood up to 100 um off the wire.
-set direct {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        set buffer [$term getInst]
-        if {![regexp {^(input|output)\d+$} [$buffer getName]]} {
-            continue
-        }
-        set other [expr {[[$term getMTerm] getName] eq "A" ? "Y" : "A"}]
-        set far [[$buffer findITerm $other] getNet]
-        foreach sink [$far getITerms] {
-            if {[[[$sink getInst] getMaster] isBlock] && [lsearch $partitions [[[$sink getInst] getMaster] getName]] >= 0} {
-                lappend direct [$buffer getName]
-                break
-            }
-        }
-    }
-}
-set direct [lsort -unique $direct]
-if {[llength $direct]} {
-    remove_buffers {*}$direct
-    puts "place: [llength $direct] port buffers taken off ports wired to partition pins"
-}
-
 # Repair slew, capacitance and fanout, which also builds the scan enable's buffer tree
 estimate_parasitics -placement
 repair_design
