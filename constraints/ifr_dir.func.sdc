@@ -44,10 +44,13 @@ set_output_delay {*}$clk_mean -min 0 $response_outputs
 
 # Core ports
 # These run straight to the top's north pins, so the top adds only its port buffer to the pins' own 270 ps.
+# The ready inputs keep 40 ps more, and 15 ps of hold go to the top's port buffer: the top's tree clocks the
+# directory ahead of the top's registers, for the paths from its outputs into the trackers, and core3_ready
+# then missed setup by 14.6 ps at the top with 58.9 ps of hold left on those inputs.
 set core_inputs [get_ports core_ready*]
 set core_outputs [get_ports {core_valid* core_payload*}]
-set_input_delay {*}$clk_mean -max 320 $core_inputs
-set_input_delay {*}$clk_mean -min 0 $core_inputs
+set_input_delay {*}$clk_mean -max 360 $core_inputs
+set_input_delay {*}$clk_mean -min 15 $core_inputs
 set_output_delay {*}$clk_mean -max 320 $core_outputs
 set_output_delay {*}$clk_mean -min 0 $core_outputs
 

@@ -226,11 +226,17 @@ Four groups differ from this:
   output and up to 100 um of wire take about 150 ps with derates, and
   180 ps with the skew allowance, so ``in_valid`` has an input delay of
   300 ps and the bank keeps 346 ps.
-* The directory's core ports run straight to the top's north pins, and the
-  directory stands on the north edge with its own port buffers on those
-  pins. The top adds a few microns of wire and no buffer of its own (about
-  40 ps with the skew allowance) to the specification's 270 ps, so the core
-  ports of ``ifr_dir`` have 320 ps, and the directory keeps 326 ps.
+* The directory's core ports reach the top's north pins through the top's
+  port buffers in the rows above the directory, a few microns away. The
+  outputs have 320 ps, 50 ps over the specification's 270 ps for the buffer
+  and the skew allowance, and the directory keeps 326 ps. The ready inputs
+  have 360 ps and a hold budget of 15 ps, and the directory keeps 286 ps.
+  The top's tree clocks the directory ahead of the top's registers for the
+  paths from its outputs into the trackers, and the top's clock paths to
+  the reference register and to the directory's pin together take some
+  40 ps of derate at SS. With 320 ps, ``core3_ready`` missed setup by
+  14.6 ps at the top with 58.9 ps of hold to spare (run 66). The top's port
+  buffer gives the 15 ps of hold back.
 * In ``shift`` every partition port has 5 ns: the top's 4 ns outside the die
   and up to 1 ns of the top's own wiring.
 
@@ -296,7 +302,7 @@ Four groups differ from this:
      - 5 ns
    * - ``core_ready``
      - in
-     - 320 ps
+     - 360 ps (hold 15 ps)
      - 5 ns
    * - ``core_enable``, ``inj_arm``, ``inj_double``, ``inj_bit0``,
        ``inj_bit1``

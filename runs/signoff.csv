@@ -30,15 +30,15 @@ ifr_bank,timed_endpoints,47284
 ifr_bank,wire_length_um,431878
 ifr_dir,bench_flits_per_cycle,2
 ifr_dir,bench_latency_cycles,14
-ifr_dir,cell_area_um2,6118.42
+ifr_dir,cell_area_um2,6031.12
 ifr_dir,core_area_um2,43880
 ifr_dir,die_area_um2,43880
 ifr_dir,excepted_endpoints,2
 ifr_dir,exceptions,3
-ifr_dir,hold_slack_ns,0.006359
+ifr_dir,hold_slack_ns,0.005205
 ifr_dir,period_ns,0.666
-ifr_dir,power_mw,140.194
-ifr_dir,setup_slack_ns,0.002411
-ifr_dir,synth_cells,33755
+ifr_dir,power_mw,139.986
+ifr_dir,setup_slack_ns,0.004854
+ifr_dir,synth_cells,34016
 ifr_dir,timed_endpoints,28408
-ifr_dir,wire_length_um,478080
+ifr_dir,wire_length_um,480547

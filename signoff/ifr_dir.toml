@@ -32,9 +32,15 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["core_valid*", "core_payload*", "core_ready*"]
+name = ["core_ready*"]
 modes = ["func"]
-input_ns = [0.0, 0.320]
+input_ns = [0.015, 0.360]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["core_valid*", "core_payload*"]
+modes = ["func"]
 output_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -2,8 +2,10 @@
 
 # Global route capacity kept back on each layer. The directory's overflow lies
 # in the middle channel and at the band's edges, at 30% overall use, so less
-# is held back than the stock quarter.
-set layer_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.1}
+# is held back than the stock quarter. With the core ready inputs at 360 ps,
+# 0.2 on M2 and 0.1 above left 1,572 tracks of overflow at the middle
+# channel's mouth above the band, and these left 22 and routed clean.
+set layer_adjustments {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
 
 # Repair margins on the routed estimate, in ps
 set setup_margin 5
