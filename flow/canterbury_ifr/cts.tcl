@@ -21,15 +21,20 @@ set hold_margin 6
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 15
 
-# The partitions' clock pins aim early. The directory's core ports run
-# straight to the top's pins, with no row for a buffer between, so its pin
-# must fall in a window: its core inputs missed hold by 12.2 ps at FF with
-# the pin 11.4 ps late (run 62), and setup by 31.6 ps at SS with the pin
-# 31 ps early (run 65), and met both 12.7 ps early (run 63). Paths from the partitions' outputs into
-# the trackers missed setup by 9.4 to 14.6 ps with the pins 7 to 19 ps late
-# (runs 63 and 64), against 28 ps or more of setup into them. A faster
-# buffer may take the last step, where the first choice overshoots.
-set partition_clock_offset {ifr_dir -13 ifr_bank -10}
+# The partitions' clock pins aim against the mean that the top's registers
+# reach once routed. From the tree stage to the routed, extracted layout that
+# mean grew by 34 to 41 ps and the partitions' pins by 0 to 10 ps, so the
+# directory aimed 13 ps early read 45 to 47 ps early (runs 66 and 68). Its
+# core ready inputs want it late and its outputs into the trackers early: on
+# run 66 core3_ready missed setup by 14.6 ps and a tracker by 1.7 ps. The
+# banks read 41 ps early, with 7.5 ps to spare from their outputs and 6.2 ps
+# missing into their injection inputs. Aimed 5 ps late, the directory read
+# 29.2 ps of setup on its ready inputs and 3.5 ps from its outputs in
+# sign-off, and the banks, aimed 5 ps early, 44.8 ps or more into them and
+# -9.7 ps from bank 2 into the register file's read data (run 69), so the
+# banks aim 15 ps early. A faster buffer may take the last step, where the
+# first choice overshoots.
+set partition_clock_offset {ifr_dir 5 ifr_bank -15}
 set partition_delay_fast_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Skew on purpose across the die. The issue index registers select the

@@ -56,3 +56,9 @@ set eco_slew_margin 15
 # read -9.4 ps on 41 ends from partition outputs into the trackers and from
 # the order unit into the crossbar, which the ECO had left within 2 ps.
 set eco_setup_margin 8
+
+# The last hold repair may take setup slack from the inputs timed over their
+# budget. On run 69 it left ring_w_in_flit[453] missing hold by 13.1 ps in
+# the flow and 15.1 ps at SS in sign-off, while no ring input missed setup
+# there.
+set eco_hold_allow_setup 1

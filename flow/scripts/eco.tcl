@@ -196,8 +196,14 @@ for {set round 1} {$round <= 2} {incr round} {
 
         # Mend the ends that miss, and pad no others: padding every end
         # under the margin again took 1,515 more buffers and setup from
-        # +0.1 to -16.1 ps on the bank (scratch ECO of run 48)
-        repair_timing -hold -hold_margin 1
+        # +0.1 to -16.1 ps on the bank (scratch ECO of run 48). A level may
+        # let this repair take setup slack that its own margins hold back
+        # (eco_hold_allow_setup).
+        set hold_options {}
+        if {[info exists eco_hold_allow_setup] && $eco_hold_allow_setup} {
+            lappend hold_options -allow_setup_violations
+        }
+        repair_timing -hold -hold_margin 1 {*}$hold_options
     }
     set locked {}
     foreach inst [$block getInsts] {
