@@ -46,8 +46,11 @@ set partition_delay_fast_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_A
 # mean, and the bank registers, each behind its clock gate, at least at it.
 # With the index registers 80 ps ahead and the bank registers 20 ps after
 # the mean, the routed top read no better (-84.5 against -92.9 ps before
-# the ECO, runs 58 and 59).
-set early_clock_registers {u_order.east_issue_index* u_order.west_issue_index*}
+# the ECO, runs 58 and 59). The issue half registers, loaded beside the
+# index registers from the same queue head, select the crossbar's directory
+# half registers the same way: -237.8 ps into half 1 at global route on
+# run 71, launched 94 ps after the mean from the end of a deep branch.
+set early_clock_registers {u_order.east_issue_index* u_order.west_issue_index* u_order.east_issue_half* u_order.west_issue_half*}
 set early_clock_ps 50
 set early_clock_buffer BUFx8_ASAP7_75t_L
 set early_clock_buffer_ps 30
