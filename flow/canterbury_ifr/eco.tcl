@@ -62,3 +62,11 @@ set eco_setup_margin 8
 # the flow and 15.1 ps at SS in sign-off, while no ring input missed setup
 # there.
 set eco_hold_allow_setup 1
+
+# Cells on the paths that still miss setup after both rounds move to the
+# fastest threshold, registers too, where their pins keep 10 ps of hold. On
+# run 72 the ECO left -22.6 ps, with registers and gates of the slower
+# thresholds on the worst paths, and the top's cells were 17% SLVT against
+# a limit of 35%.
+set eco_fast_vt_swap 1
+set eco_fast_vt_hold 10

@@ -312,6 +312,60 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_wires $out/reports/eco_after.spef
 }
 
+# Swap the cells on the paths that still miss setup, registers too, to the
+# fastest threshold of the same footprint, where a level asks for it
+# (eco_fast_vt_swap). Each cell keeps its place and its wires. A cell whose
+# pins hold less than the level's hold margin (eco_fast_vt_hold) keeps its
+# threshold.
+proc fast_master {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster ${stem}SL]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+if {[info exists eco_fast_vt_swap] && $eco_fast_vt_swap && [sta::worst_slack_cmd max] < 0} {
+    set swapped 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set count 0
+        foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+            foreach pin [[$end path] pins] {
+                set cell [$pin instance]
+                set inst [$block findInst [get_full_name $cell]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set fast [fast_master [[$inst getMaster] getName]]
+                if {$fast eq ""} {
+                    continue
+                }
+                set held 0
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    if {[get_property $output slack_min] < $eco_fast_vt_hold} {
+                        set held 1
+                    }
+                }
+                if {!$held && ![$inst isDoNotTouch]} {
+                    replace_cell $cell [$fast getName]
+                    incr count
+                }
+            }
+        }
+        puts "eco: pass $pass swapped $count cells on paths that miss setup to the fastest threshold"
+        incr swapped $count
+        if {!$count || [sta::worst_slack_cmd max] >= 0} {
+            break
+        }
+    }
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+    write_db $out/6_eco.odb
+    extract_wires $out/reports/eco_after.spef
+}
+
 # Report the limits with the scan enable free, then routed timing at both corners
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_scan.rpt
