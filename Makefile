@@ -6,6 +6,11 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 8
+# Threads of each level's layout sessions. The router's results depend on
+# the count, so it is pinned for each level.
+PNR_THREADS_ifr_bank ?= 4
+PNR_THREADS_ifr_dir ?= 4
+PNR_THREADS_canterbury_ifr ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -53,8 +58,8 @@ all: place
 define pnr
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) TOP=$(1) OUT_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
-	THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) $(3) \
-	$(PNR) $(PNR_LOG) $(BUILD)/$(1)/logs/$(2).log flow/scripts/$(2).tcl | $(PROGRESS)
+	THREADS=$(PNR_THREADS_$(1)) PNR_HOOKS=$(PNR_HOOKS) $(3) \
+	$(call PNR_AT,$(PNR_THREADS_$(1))) $(PNR_LOG) $(BUILD)/$(1)/logs/$(2).log flow/scripts/$(2).tcl | $(PROGRESS)
 endef
 
 # Progress lines of the flow scripts, and errors
