@@ -77,3 +77,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 65,canterbury_ifr,final,-31.8,-711.0,-3.5,5,0,185557,2026-12-23-closure.rst
 66,canterbury_ifr,final,-18.2,-1125.9,3.0,17,0,185477,2026-12-23-closure.rst
 67,canterbury_ifr,place,not run,not run,not run,not run,not run,not run,2026-12-23-closure.rst
+68,canterbury_ifr,final,not recorded,not recorded,not recorded,13,0,not recorded,2026-12-23-port-strip.rst
+69,canterbury_ifr,final,not recorded,not recorded,not recorded,not recorded,0,not recorded,2026-12-23-port-strip.rst
+70,canterbury_ifr,final,-244.9,not recorded,not recorded,not recorded,0,not recorded,2026-12-23-port-strip.rst
+71,canterbury_ifr,eco,not run,not run,not run,not recorded,37,not recorded,2026-12-23-port-strip.rst
+72,canterbury_ifr,final,-22.6,not recorded,not recorded,not recorded,0,not recorded,2026-12-23-port-strip.rst
+73,canterbury_ifr,final,-0.7,-0.7,-5.5,not recorded,0,not recorded,2026-12-23-port-strip.rst
+74,canterbury_ifr,final,-0.7,-0.7,-5.5,not recorded,0,185363,2026-12-23-port-strip.rst
+75,canterbury_ifr,final,-22.2,-72.9,-6.4,not recorded,0,not recorded,2026-12-23-port-strip.rst
+76,canterbury_ifr,final,0.0,0.0,-3.8,not recorded,0,not recorded,2026-12-23-port-strip.rst
+77,canterbury_ifr,final,-3.5,-3.5,-25.6,not recorded,0,185380,2026-12-23-port-strip.rst
