@@ -11,32 +11,30 @@ and one directory partition (`ifr_dir`), 64 SRAM macros in all.
 
 ![Routed top level](doc/images/canterbury_ifr_route.png)
 
-The picture is the routed top (run 66 of `runs/runs.csv`, drawn by
+The picture is the routed top (run 74 of `runs/runs.csv`, drawn by
 `flow/scripts/image.tcl` in `make final-canterbury_ifr`): the four banks in
 the corners, the directory at the north, and the top's own logic in the
 region between them, beside the 40 x 40 um keep-out, with fill in the free
 rows. The ring and ack pins lie on the side edges below the keep-out, the
-ring port registers stand along the region's west and east edges, each
+ring port registers stand along the region's west and east edges, the
+core ports' buffers in eight rows between the directory and the north edge, each
 crossbar register toward a partition is fenced on the side of that
 partition's pins, and the channel between the north and south banks holds
 no cells.
 
 **Status: the partitions are signed off, the top is not.** The figures
-below come from commit e66a4ec (run 66) unless they name another run. The
-bank (run 62's layout, with its SRAM supply vias beside signal pins taken
-out and a second round of setup sizing in its ECO) and the directory (as in
-run 50) read SIGNOFF PASS in whole sign-off runs in both modes
-(`runs/signoff/`). Since run 60 the partitions' abstracts cut their M5
-supply straps into short pin shapes, the top's M5 straps are wider, its
-ECO times the edge-pin inputs 45 ps over budget and repairs slew near the
-limit, and the partitions' clock pins aim slightly early
-(`runs/2026-12-23-closure.rst`). The top's whole sign-off run on run 66
-(`runs/signoff/canterbury_ifr.txt`) reads SIGNOFF OPEN: 28 checks pass,
-ir (1.94% and 1.82%) and drc among them, hold meets (+7.8 ps at FF), and
-slack (setup -14.6 ps at SS on 15 ends, worst the directory's core input
-`core3_ready`) and electrical (7 slews over 320 ps at SS, 168 directory
-core ports without a buffer) are open on the pending list. Its figures are
-recorded in `runs/signoff.csv`.
+below come from run 74 unless they name another run: a clean build of
+commit 8151fa4, the partitions on four layout threads and the top on eight,
+as commit 47b05bc pins them; no flow file has changed since. The bank and the directory read SIGNOFF PASS
+in whole sign-off runs in both modes (`runs/signoff/`). The top's whole
+sign-off run (`runs/signoff/canterbury_ifr.txt`) reads SIGNOFF FAIL: 27
+checks pass, drc, lvs, mutants and crossings among them; setup meets at
+every corner in both modes (+5.5 ps at SS); hold misses on 5 ends (-3.9 ps
+at SS on a ring input, -4.2 ps at FF on a ring entry's scan input); 15
+pins exceed the slew limit at SS; and the VDD drop reads 2.106% against
+2%. Each is on the pending list with its cause
+(`runs/2026-12-23-port-strip.rst`). Its figures are recorded in
+`runs/signoff.csv`.
 The RTL is frozen at 94ab875.
 
 ## Targets and results
@@ -46,20 +44,20 @@ The RTL is frozen at 94ab875.
 | Latency, ring input to ack output, uncontended | at most 14 cycles for every bank | 14 cycles for every bank, opcode and direction (table below) | bench `+test=latency` |
 | Throughput, flits in different banks and halves | 2 flits per cycle | 2.00 flits per cycle | bench `+test=workload` |
 | Bank cost of a partial update among fills | a read and a write | 6.03 cycles per four fills and an update | bench `+test=bank_rate` |
-| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +2.3 ps, routed directory +2.4 ps (sign-off, run 62's partitions); routed top -14.6 ps on 15 ends, the directory's core input `core3_ready` the worst (sign-off, run 66; -38.9 ps on 134 ends on run 60); flat timing across the hierarchy -20.7 ps (run 66) | sign-off reports, `runs/flat_timing.txt` |
-| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.5 ps, routed directory +6.4 ps, routed top +7.8 ps at FF in both modes (sign-off, run 66); flat timing -11.4 ps at FF and -16.2 ps at SS on ring and ack inputs (run 66) | sign-off reports, `runs/flat_timing.txt` |
+| `clk` setup at SS with 5% OCV and 20 ps uncertainty | 666 ps, slack not negative | routed bank +2.3 ps, routed directory +4.9 ps, routed top +5.5 ps in sign-off at SS in both modes (run 74); flat timing -20.7 ps on run 66, not rerun on run 74 | sign-off reports, `runs/flat_timing.txt` |
+| Hold at FF, 8 ps uncertainty | slack not negative | routed bank +4.5 ps, routed directory +5.2 ps; routed top -4.2 ps at FF on 4 ends and -3.9 ps at SS on 1 (sign-off, run 74, both modes, ring inputs and a ring entry's scan input); flat timing on run 66 -11.4 ps at FF, not rerun | sign-off reports, `runs/flat_timing.txt` |
 | `pclk` | 100 MHz, asynchronous | constrained; the crossings check passes at every level, the top's reset synchronizer bypass included | `doc/constraints.rst`, sign-off `crossings` |
 | Modes | `func`, `shift` | both timed at SS, TT and FF in every level's sign-off run, and at SS and FF in flat timing | sign-off reports, `make flat` |
 | Port budgets | ring and ack 330 ps, core 270 ps, APB 4 ns | in the SDC of every level; partition budgets derived in `doc/constraints.rst`; sign-off's sdc check passes at every level | `constraints/`, sign-off `sdc` |
-| SLVT share | at most 35% of cells | 8.0% bank, 14.0% directory, 17.3% top, 11.2% for the whole block (run 66) | `make check-slvt` |
+| SLVT share | at most 35% of cells | 8.0% bank, 14.0% directory, 17.3% top, 11.2% for the whole block (run 66); not measured on run 74, whose ECO moved 1,377 more of the top's cells to SLVT | `make check-slvt` |
 | Starting utilization | 63% in both partitions | 62.7% bank, 63.0% directory | `make plan` |
 | Top channels | at most 12 um | 10.8 um and 11.988 um | `make plan`, `make check` |
 | Layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions routed on M2 to M5, the top on M2 to M7 | sign-off `routing` |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions and at 2% at the top (1.94% on VDD and 1.82% on VSS, run 66, worst beside the keep-out; 10.89% and 11.05% on run 60), with each partition drawing its own run's power; the project's own split check, at an input activity of 0.5, misses (bank 1.92% VDD and 3.10% VSS, directory 2.86% and 2.51%, top 6.06% and 6.43% over its own cells and 3.00 to 4.67% at the partitions) | sign-off reports, `signoff/pending` |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | sign-off's ir check passes at 1% in both partitions and misses at the top on VDD, 2.106% (VSS passes, run 74), at a cell in the rows between the keep-out and the directory (1.94% and 1.82% on run 66); the project's own split check, at an input activity of 0.5, missed on run 66 (bank 3.10%, directory 2.86%, top 6.43% over its own cells) and was not rerun | sign-off reports, `signoff/pending` |
 | Cells | about 270,000 | 201,374 synthesized; 309,405 in the routed layout of every level, with scan, repair and hold buffers (fill and taps left out, run 66) | `make check-slvt` |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | top 29 of 30 (17 of 20), bank 26 of 30 (19 of 20), directory 27 of 30 (16 of 20) | sign-off `mutants` on the frozen RTL |
 | Coverage | 90% of lines and branches | top 99.76% and 99.25%, bank 100% and 100%, directory 100% and 99.32%, no exclusions | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at every level | bank and directory SIGNOFF PASS; top SIGNOFF OPEN (slack and electrical open, run 66), see the status above | `signoff/pending`, `runs/signoff/` |
+| Sign-off | SIGNOFF PASS at every level | bank and directory SIGNOFF PASS; top SIGNOFF FAIL (ir failed, slack and electrical open, run 74), see the status above | `signoff/pending`, `runs/signoff/` |
 
 Uncontended latency from the testbench (`+test=latency`), in cycles from the
 flit on the ring input pins to the stop's bit on the ack output pins:
@@ -91,18 +89,18 @@ Closed:
 * The full-size RTL of every level (`LANES` = 8), frozen at commit 94ab875
   (`doc/specification.rst`, RTL freeze), and a ten-run bench that passes at
   every level, with mutants and coverage at their bars.
-* Every level routed to GDS with no router violation (run 66,
-  `runs/2026-12-23-closure.rst`).
-* The bank and the directory: SIGNOFF PASS, every check in both modes
-  (`runs/signoff/ifr_bank.txt`, `runs/signoff/ifr_dir.txt`).
-* At the top, on run 66: lock, size, structure, design, bench, equiv,
+* Every level routed to GDS with no router violation (run 74,
+  `runs/2026-12-23-port-strip.rst`).
+* The bank and the directory: SIGNOFF PASS, every check in both modes, on
+  run 74's clean build (`runs/signoff/ifr_bank.txt`,
+  `runs/signoff/ifr_dir.txt`).
+* At the top, on run 74: lock, size, structure, design, bench, equiv,
   placement, crossings, coverage, rtl, gatesim, lvs, parasitics, corners,
   power, grid, mutants, drc, exceptions, clocks, constrained, sdc, macros,
-  ir, routing, levels, goals and faults pass in the whole run
-  (`runs/signoff/canterbury_ifr.txt`). Hold meets in both modes at every
-  corner. The static drop passes at 2% now that the partitions' abstracts
-  cut their supply straps into short pin shapes, and drc passes now that
-  the bank's grid leaves no via beside an SRAM's signal pins.
+  routing, levels, goals and faults pass in the whole run
+  (`runs/signoff/canterbury_ifr.txt`). Setup meets at every corner in both
+  modes (+5.5 ps at SS), and every core port has its buffer in the rows
+  between the directory and the north edge.
 * The netlist checks (`make verify`) on run 66's netlists: the scan flush
   through every chain, the four-state reset and the equivalence proof pass
   at every level (9 checks). The bank's proof ran out of disk space in the
@@ -112,24 +110,20 @@ Closed:
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-* The top misses setup by 14.6 ps at SS in sign-off on 15 ends (run 66).
-  The worst is `core3_ready` into the directory: its core ports run
-  straight from the top's north pins to its own, with no row for a buffer,
-  so the directory's clock pin must land in a window that those ports'
-  setup and hold leave, narrower than the top's run-to-run spread (hold
-  missed by 12.2 ps with the pin 11.4 ps late on run 62, setup by 31.6 ps
-  with it 31 ps early on run 65). The others are order-to-crossbar paths,
-  ring inputs on the west edge, CSR bits into the banks and directory
-  outputs into the trackers, all within 10.5 ps.
-* The top's electrical check finds 7 pins over the 320 ps slew limit at SS
-  and 1 at TT: six first cells of ring input nets from the east edge,
-  whose wires detour over the bank where some 1,400 ring wires drop to the
-  region's edge, and one crossbar input that the ECO's slew repair did not
-  reach. 168 of the directory's core ports have no buffer before logic,
-  since the directory stands on the die's north edge and no row lies
-  between its pins and the top's. A trial with four rows above the
-  directory (run 55) buffered them and met hold, but missed setup by 131 to
-  158 ps and was not kept.
+* The top misses hold in sign-off on 5 ends (run 74): `ring_w_in_flit[543]`
+  by 3.9 ps at SS and TT, an input whose only cell is an SLVT buffer, and
+  four ring entries' scan inputs at FF, by 4.2 ps and 6.0 ps in all. Two
+  repairs tried on run 74's ECO (runs 76 and 77) left more and were not
+  kept.
+* The top's electrical check finds 15 pins over the 320 ps slew limit at
+  SS and 4 at TT and FF (483 ps the worst): loads of the ECO's slew buffers
+  in the four rows between the keep-out and the directory, whose short
+  nets the router took 218 to 273 um round over the directory, and first
+  cells of ring input nets that cross a bank from the east edge behind the
+  specification's BUFx4 drive.
+* The top's static drop on VDD is 2.106% against 2% (run 74), at a cell in
+  those same rows, which moving the directory 2.16 um south for the core
+  ports' buffers narrowed from 6.78 to 4.32 um; run 66 read 1.94%.
 * Flat timing on run 66 (`runs/flat_timing.txt`) reads setup -20.7 ps at SS
   on a directory core output and hold -11.4 ps at FF and -16.2 ps at SS on
   ring and ack inputs, where sign-off with the partitions' views meets hold.
@@ -143,14 +137,14 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 * Known weaknesses: the bank meets setup by 2.3 ps and hold by 4.5 ps, and
   reaches the mutant bar exactly (26 of 30); survivors are single ECC
   columns and four mutants that the ports cannot see, each with its reason
-  in the sign-off run's notes. The top's static drop passes with 0.06% to
-  spare, beside the keep-out. The ECO times edge-pin inputs 45 ps over
+  in the sign-off run's notes. The ECO times edge-pin inputs 45 ps over
   budget because sign-off's drive cell delay on those wires reads 30 to
   39 ps more than the flow's. The top's equivalence proof takes copies of
   a clock gate to power up alike. The ring pins use 69% of the M6 tracks on
   each side edge. The top's results move by ten to twenty picoseconds with
-  small changes of its inputs (runs 61 to 66), so a single run's setup
-  figure is not a margin. The bench takes 28 to 34 s of sign-off's 40 s.
+  small changes of its inputs (runs 61 to 77), so a single run's setup
+  figure is not a margin. Flat timing, the netlist checks and the own
+  checks were last run on run 66, not on run 74. The bench takes 28 to 34 s of sign-off's 40 s.
 * The plan's 270,000 cells were an overestimate at synthesis (201,374);
   with scan, repair and hold buffers the layout holds 309,405.
 
@@ -167,8 +161,12 @@ at. A clean CI build of commit 1d07287 here stopped after 37 minutes: it
 placed the top differently from run 50 on the same inputs, and the top's
 detailed route kept three cut spacing faults at the west edge's ring pins.
 Commit 7cd5871 routes the nets at such markers afresh, and CI then passed
-on commit 56a2be0 in 1,806 s. CI has not been run on the commits after it, and the flow has changed since (commits e4d5a92 to e66a4ec). The top takes under 30 minutes at eight threads from its floorplan to
-its GDS (run 50), and a whole sign-off run of the top about two hours at eight jobs, most of it in drc and the timing audits.
+on commit 56a2be0 in 1,806 s. CI then passed on commit d163300 in
+1,696 s, and has not been run on the commits after it. A clean build of every level took about 50 minutes here (run 74): 16 for
+the two partitions side by side on four layout threads each, then 35 for
+the top on eight. The Makefile pins those counts, since the router's
+results depend on them. The top's whole sign-off run took 2.9 hours at six
+jobs beside other runs, most of it in ir, drc and the timing audits.
 
 | Command | What it does |
 | --- | --- |
