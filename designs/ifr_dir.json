@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=ecc",
       "+test=bank_rate",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=ack_rate"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_dir"

@@ -56,6 +56,11 @@ package ifr_ref_pkg;
     localparam int STATUS_HOLD = 128;
     localparam int STATUS_SYNC = 60;
 
+    // A source launches a broadcast's ack slot this many cycles after the flit,
+    // and each direction's ack tracker holds this many flits.
+    localparam int LAUNCH_GAP      = 32;
+    localparam int TRACKER_ENTRIES = 32;
+
     localparam int CREDIT_WAIT  = 16;
     localparam int FIRST_CREDIT = 20;
     localparam int RING_BUFFER = 8;

@@ -170,7 +170,6 @@ module ifr_tb;
     // Ack slot sources
     slot_item_t own_slots [2][$];
     bit         own_slots_on [2];
-    int         own_slot_delay;
     int         own_slot_late_max;
     int         unrelated_percent [2];
 
@@ -232,7 +231,7 @@ module ifr_tb;
             stim.key_busy_until[key] = cycle + 1;
             return;
         end
-        item.due = cycle + own_slot_delay + (own_slot_late_max > 0 ? rng.below(own_slot_late_max + 1) : 0);
+        item.due = cycle + LAUNCH_GAP + (own_slot_late_max > 0 ? rng.below(own_slot_late_max + 1) : 0);
         item.slot = rng.word();
         item.slot[40:36] = header.source;
         item.slot[35:32] = header.txn;
@@ -1052,15 +1051,15 @@ module ifr_tb;
         int        dirn;
         int        ids [$];
 
-        // Seventeen rounds a direction, one more than a direction's tracker entries
-        for (int round = 0; round < 34; round++) begin
+        // One round a direction more than a direction's tracker entries
+        for (int round = 0; round < 2 * (TRACKER_ENTRIES + 1); round++) begin
             dirn = round % 2;
             line = bank_line(round % 4, 100 + round, 27 + round);
             share_line(line, 4'b0010);
             ready_hold[1] = 1;
             id = broadcast(dirn, OP_UPDATE, line, 0, 0, other_stop(), rng.line_data(), rng.word(), 0);
             wait_arrival(id, 200);
-            wait_cycles(30);
+            wait_cycles(LAUNCH_GAP + 14);
             if (sb.ack_latency(id) >= 0)
                 sb.fail("late slot: ack left before core 1 accepted");
             ready_hold[1] = 0;
@@ -1187,7 +1186,7 @@ module ifr_tb;
         wait_cycles(6);
     endtask
 
-    // Sixteen broadcasts take every tracker entry of a direction. Entry held waits for core 1, the
+    // Sixteen broadcasts take tracker entries 0 to 15 of a direction. Entry held waits for core 1, the
     // others leave one per empty slot until only entry 15 is left, and then entry 15, ready first,
     // must take the next slot ahead of the held entry. The others use the other directory half,
     // which does not complete behind the held flit.
@@ -1845,6 +1844,109 @@ module ifr_tb;
         check_unit_counters(1);
     endtask
 
+    typedef struct {
+        int unit;
+        bit kind;
+        bit double;
+        int first;
+        int second;
+        int word;
+    } injection_t;
+
+    // Bit numbers beyond the word: each injection disarms and flips only the bits inside the word.
+    // Every case has a bank set of its own from 192 up, which no earlier step of the run uses, so
+    // that its directory set is its own too.
+    task automatic ecc_beyond_word();
+        injection_t cases [$];
+        bit [39:0]  lines [$];
+        int         ways [$];
+        int         tag_bits [11];
+        int         errors;
+        int         id;
+        int         bank;
+        int         set;
+
+        // Bank tags (32-bit entry), then data codewords (72 bits), then directory entries (43 bits)
+        tag_bits = '{32, 33, 40, 47, 48, 60, 63, 64, 95, 96, 127};
+        foreach (tag_bits[i])
+            cases.push_back('{0, 1, 0, tag_bits[i], 0, 0});
+        cases.push_back('{0, 1, 1, 7, 40, 0});
+        cases.push_back('{0, 1, 1, 30, 64, 0});
+        cases.push_back('{0, 1, 1, 96, 17, 0});
+        cases.push_back('{0, 1, 1, 48, 3, 0});
+        cases.push_back('{1, 1, 0, 33, 0, 0});
+        cases.push_back('{1, 1, 1, 12, 60, 0});
+        cases.push_back('{2, 1, 0, 64, 0, 0});
+        cases.push_back('{2, 1, 1, 100, 9, 0});
+        cases.push_back('{3, 1, 0, 96, 0, 0});
+        cases.push_back('{3, 1, 1, 5, 48, 0});
+        cases.push_back('{0, 0, 0, 72, 0, 0});
+        cases.push_back('{0, 0, 1, 5, 72, 1});
+        cases.push_back('{1, 0, 0, 127, 0, 7});
+        cases.push_back('{1, 0, 1, 90, 20, 4});
+        cases.push_back('{2, 0, 0, 80, 0, 5});
+        cases.push_back('{2, 0, 1, 66, 112, 0});
+        cases.push_back('{3, 0, 0, 100, 0, 3});
+        cases.push_back('{3, 0, 1, 127, 70, 6});
+        cases.push_back('{4, 0, 0, 43, 0, 0});
+        cases.push_back('{4, 0, 0, 127, 0, 0});
+        cases.push_back('{4, 0, 1, 3, 43, 0});
+        cases.push_back('{4, 0, 1, 100, 40, 0});
+
+        // Install one line for each case, with the injection armed. A flipped tag no longer names
+        // its line, so the way is taken from the set's state before the fill.
+        foreach (cases[i]) begin
+            set = 192 + i;
+            bank = cases[i].unit == 4 ? i % 4 : cases[i].unit;
+            lines.push_back(bank_line(bank, set, 1200 + i));
+            ways.push_back(!sb.model.bank_valid[bank][set][0] ? 0 : !sb.model.bank_valid[bank][set][1] ? 1 :
+                           int'(sb.model.bank_repl[bank][set]));
+            arm_injection(cases[i].unit, cases[i].kind, cases[i].double, cases[i].first, cases[i].second,
+                          cases[i].word);
+            id = broadcast(i % 2, OP_FILL, lines[i], cases[i].unit == 4, i % 4, other_stop(), rng.line_data(), '1,
+                           0);
+            wait_ack(id, 400);
+            wait_disarmed();
+            if (sb.model.inj_ctrl[0])
+                sb.fail("model: injection beyond the word still armed");
+
+            // Send the update of a tag case at once, since an update writes no tag. An update after a
+            // data case would take the next arm, so those wait until every case is installed.
+            if (cases[i].unit < 4 && cases[i].kind)
+                void'(broadcast(1 - i % 2, OP_UPDATE, lines[i], 0, 0, other_stop(), rng.line_data(),
+                                rng.word() | 64'hFF, 0));
+            if (cases[i].unit < 4 && !cases[i].kind) begin
+                errors = sb.errors;
+                check_debug(cases[i].unit, set, ways[i], cases[i].word, REG_DBG_STATUS);
+                beyond_word_verdict(cases[i], errors);
+            end
+        end
+        check_list('{REG_INJ_CTRL, REG_STATUS});
+
+        // Look every line up again
+        foreach (cases[i])
+            if (cases[i].unit == 4)
+                void'(broadcast(i % 2, OP_INVALIDATE, lines[i], 0, 0, other_stop(), rng.line_data(), '1, 0));
+            else if (!cases[i].kind)
+                void'(broadcast(i % 2, OP_UPDATE, lines[i], 0, 0, other_stop(), rng.line_data(), rng.word(), 0));
+        drain("beyond the word", 4000);
+        foreach (cases[i])
+            if (cases[i].unit < 4 && cases[i].kind) begin
+                errors = sb.errors;
+                check_debug(cases[i].unit, 192 + i, ways[i], 0, REG_DBG_STATUS);
+                if (!cases[i].double)
+                    apb_check(REG_DBG_LO);
+                beyond_word_verdict(cases[i], errors);
+            end
+    endtask
+
+    // Name a case whose checks failed
+    function automatic void beyond_word_verdict(injection_t entry, int errors_before);
+        if (sb.errors != errors_before)
+            $display("ecc: injection in unit %0d kind %0d at bit %0d%s failed its checks", entry.unit, entry.kind,
+                     entry.first, entry.double ? $sformatf(" and %0d", entry.second) : "");
+    endfunction
+
     task automatic test_ecc();
         wait_ready();
         $display("ecc: injection register rules");
@@ -1891,6 +1993,8 @@ module ifr_tb;
         inject_bank_sweep();
         $display("ecc: every directory entry of a set in each half");
         inject_directory_sweep(60);
+        $display("ecc: bit numbers beyond the word");
+        ecc_beyond_word();
         check_counters();
     endtask
 
@@ -1937,6 +2041,124 @@ module ifr_tb;
                  done[40] - done[8], rate);
         if (done[40] - done[8] > 6 * 32 + 2)
             sb.fail($sformatf("bank_rate: %0.2f cycles per group, more than 6", rate));
+    endtask
+
+    // Ack rate streams: east fills bank 0 and west bank 1, every input sending whenever it holds a credit
+    localparam int STREAM_UPDATES = 0;
+    localparam int STREAM_FILLS   = 1;
+
+    bit [39:0] rate_targets [2][64];
+    int        rate_sets [2][$];
+
+    // One flit of an input's stream. In the updates stream every fifth flit is a partial update of a
+    // line filled beforehand, and no two flits within 60 share a bank set or a directory set.
+    function automatic int rate_flit(int dirn, int kind, int index, bit cast, int tag_base);
+        bit [39:0] line;
+        bit [1:0]  opcode;
+        bit [63:0] mask;
+        int        fill;
+        opcode = OP_FILL;
+        mask = '1;
+        if (kind == STREAM_FILLS) begin
+            line = line_from_bank(dirn, rate_sets[dirn][index], {tag_base[17:0], index[11:0]});
+        end else if (index % 5 == 4) begin
+            opcode = OP_UPDATE;
+            mask = 64'h00FF_00FF_00FF_00FF;
+            line = rate_targets[dirn][(index / 5) % 64];
+        end else begin
+            fill = index - index / 5;
+            line = line_from_bank(dirn, 4 * (fill % 64) + dirn, {tag_base[17:0], fill[11:0]});
+        end
+        if (cast)
+            return broadcast(dirn, opcode, line, 0, 0, int'(stop_id), rng.line_data(), mask, 0);
+        return unicast(dirn, opcode, line, int'(stop_id), 0, 0, rng.line_data(), mask);
+    endfunction
+
+    // Send one stream on both inputs and measure the flits taken per cycle, first to last arrival
+    task automatic rate_stream(string name, int kind, bit cast, int length, int tag_base, output real rate);
+        int ids [2][$];
+        int start;
+        int first;
+        int last;
+        int own;
+        int empty;
+        start = cycle;
+        while ((ids[EAST].size() < length || ids[WEST].size() < length) && cycle - start < 8 * length) begin
+            for (int d = 0; d < 2; d++)
+                while (ids[d].size() < length && send_queue[d].size() < 4)
+                    ids[d].push_back(rate_flit(d, kind, ids[d].size(), cast, tag_base));
+            @(step_done);
+        end
+        if (cycle - start >= 8 * length)
+            sb.fail($sformatf("ack_rate: %s not sent in %0d cycles", name, 8 * length));
+        drain(name, 4000);
+
+        first = cycle;
+        last = 0;
+        own = 0;
+        empty = 0;
+        for (int d = 0; d < 2; d++)
+            foreach (ids[d][i]) begin
+                if (!sb.records.exists(ids[d][i]))
+                    continue;
+                if (sb.records[ids[d][i]].arrival < first)
+                    first = sb.records[ids[d][i]].arrival;
+                if (sb.records[ids[d][i]].arrival > last)
+                    last = sb.records[ids[d][i]].arrival;
+                if (cast && sb.records[ids[d][i]].ack_cycle >= 0) begin
+                    if (sb.records[ids[d][i]].empty_slot)
+                        empty++;
+                    else
+                        own++;
+                end
+            end
+        rate = real'(2 * length) / real'(last - first + 1);
+        $display("ack_rate: %s, %0d flits in %0d cycles%s", name, 2 * length, last - first + 1,
+                 cast ? $sformatf(", %0d acks in their own slot and %0d in empty slots", own, empty) : "");
+    endtask
+
+    task automatic rate_compare(string what, real unicast_rate, real broadcast_rate);
+        $display("ack_rate: %sunicast %0.3f broadcast %0.3f flits per cycle", what, unicast_rate, broadcast_rate);
+        if (broadcast_rate < unicast_rate - 0.02)
+            sb.fail($sformatf("ack_rate: %sbroadcasts run at %0.3f flits per cycle, unicasts at %0.3f", what,
+                              broadcast_rate, unicast_rate));
+    endtask
+
+    // Broadcasts that wait in a back-pressured stop still take their own ack slots at full rate
+    task automatic test_ack_rate();
+        real unicast_rate;
+        real broadcast_rate;
+        wait_ready();
+        $display("ack_rate: launch gap %0d cycles", LAUNCH_GAP);
+
+        // Draw the sets of the fills-alone streams before any traffic, so that they do not depend on it
+        for (int d = 0; d < 2; d++)
+            for (int i = 0; i < 500; i++)
+                rate_sets[d].push_back(2 * rng.below(128) + d);
+
+        // Fill the lines that the updates hit
+        for (int m = 0; m < 64; m++)
+            for (int d = 0; d < 2; d++) begin
+                rate_targets[d][m] = bank_line(d, 4 * m + 2 + d, 3000 + m);
+                void'(unicast(d, OP_FILL, rate_targets[d][m], int'(stop_id), 0, 0, rng.line_data(), '1));
+            end
+        drain("ack rate set-up", 4000);
+
+        // Send four fills and an update per bank, as unicasts and then as broadcasts
+        rate_stream("updates as unicasts", STREAM_UPDATES, 0, 1500, 1, unicast_rate);
+        rate_stream("updates as broadcasts", STREAM_UPDATES, 1, 1500, 2, broadcast_rate);
+        for (int d = 0; d < 2; d++)
+            for (int m = 0; m < 64; m++)
+                if (sb.model.bank_way_of(rate_targets[d][m]) < 0)
+                    sb.fail($sformatf("ack_rate: target line %h left its bank", rate_targets[d][m]));
+        rate_compare("", unicast_rate, broadcast_rate);
+        if (unicast_rate < 5.0 / 3.0 - 0.02)
+            sb.fail($sformatf("ack_rate: %0.3f flits per cycle, below five in six cycles per bank", unicast_rate));
+
+        // Fills alone at random sets, each input in its own directory half
+        rate_stream("fills as unicasts", STREAM_FILLS, 0, 500, 3, unicast_rate);
+        rate_stream("fills as broadcasts", STREAM_FILLS, 1, 500, 4, broadcast_rate);
+        rate_compare("fills alone, ", unicast_rate, broadcast_rate);
     endtask
 
     // Two fills of one empty line in the same cycle: exactly one way holds it
@@ -2272,7 +2494,6 @@ module ifr_tb;
         receiver_skew = 0;
         traffic_on = 0;
         profile = PROFILE_RANDOM;
-        own_slot_delay = 16;
         own_slot_late_max = 0;
         window_start = 0;
         window_end = 0;
@@ -2321,6 +2542,7 @@ module ifr_tb;
             "ecc":       test_ecc();
             "bank_rate": test_bank_rate();
             "ordering":  test_ordering();
+            "ack_rate":  test_ack_rate();
             default:     sb.fail($sformatf("unknown test %s", test));
         endcase
         finish_bench();

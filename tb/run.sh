@@ -17,6 +17,7 @@ runs=(
     "+test=ecc"
     "+test=bank_rate"
     "+test=ordering"
+    "+test=ack_rate"
 )
 
 # Build
@@ -49,7 +50,7 @@ for plusargs in "${runs[@]}"; do
         grep -E '^ERROR' "$log" | head -5
     fi
     printf '%-28s %-12s %6.1f s\n' "$name" "${last:-no verdict}" "$seconds"
-    grep -E '^FIGURE|^bank_rate:.*per group' "$log"
+    grep -E '^FIGURE|^bank_rate:.*per group|^ack_rate:.*flits per cycle$' "$log"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'bench: %d runs, %d failed, %.1f s in all\n' "${#runs[@]}" "$failed" "$total"

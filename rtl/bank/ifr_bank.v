@@ -1,7 +1,8 @@
 // Bank partition
 
 module ifr_bank #(
-    parameter LANES = 8
+    parameter LANES = 8,
+    parameter ID_WIDTH = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,10 +15,10 @@ module ifr_bank #(
     input  wire [29:0]  in_tag,
     input  wire [511:0] in_data,
     input  wire [63:0]  in_mask,
-    input  wire [4:0]   in_id,
+    input  wire [ID_WIDTH-1:0] in_id,
     output wire         in_credit,
     output reg          done_valid,
-    output reg  [4:0]   done_id,
+    output reg  [ID_WIDTH-1:0] done_id,
     output reg          dbg_valid,
     output reg  [63:0]  dbg_data,
     output reg  [2:0]   dbg_status,
@@ -46,7 +47,7 @@ module ifr_bank #(
     reg [1:0]   stage6_op;
     reg [7:0]   stage6_set;
     reg [29:0]  stage6_tag;
-    reg [4:0]   stage6_id;
+    reg [ID_WIDTH-1:0] stage6_id;
     reg         stage6_copy;
     reg [511:0] stage6_data;
     reg [63:0]  stage6_byte_enable;
@@ -55,7 +56,7 @@ module ifr_bank #(
     reg [1:0]   stage7_op;
     reg [7:0]   stage7_set;
     reg [29:0]  stage7_tag;
-    reg [4:0]   stage7_id;
+    reg [ID_WIDTH-1:0] stage7_id;
     reg [1:0]   stage7_line_valid;
     reg         stage7_replace;
     reg [63:0]  stage7_tag_row;
@@ -70,7 +71,7 @@ module ifr_bank #(
     reg [1:0]   stage8_op;
     reg [7:0]   stage8_set;
     reg [29:0]  stage8_tag;
-    reg [4:0]   stage8_id;
+    reg [ID_WIDTH-1:0] stage8_id;
     reg         stage8_hit;
     reg         stage8_hit_way;
     reg         stage8_install_way;
@@ -82,7 +83,7 @@ module ifr_bank #(
     reg         stage9_valid;
     reg [1:0]   stage9_op;
     reg [7:0]   stage9_set;
-    reg [4:0]   stage9_id;
+    reg [ID_WIDTH-1:0] stage9_id;
     reg         stage9_hit;
     reg         stage9_write_way;
     reg         stage9_install;
@@ -100,10 +101,12 @@ module ifr_bank #(
     wire [29:0]  head_tag;
     wire [511:0] head_data;
     wire [63:0]  head_mask;
-    wire [4:0]   head_id;
+    wire [ID_WIDTH-1:0] head_id;
     wire         issue;
 
-    ifr_bank_input_queue u_input_queue (
+    ifr_bank_input_queue #(
+        .ID_WIDTH (ID_WIDTH)
+    ) u_input_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -135,10 +138,12 @@ module ifr_bank #(
     wire         queue_full;
     wire         queue_head_way;
     wire [7:0]   queue_head_set;
-    wire [4:0]   queue_head_id;
+    wire [ID_WIDTH-1:0] queue_head_id;
     wire [575:0] queue_head_line;
 
-    ifr_bank_write_queue u_write_queue (
+    ifr_bank_write_queue #(
+        .ID_WIDTH (ID_WIDTH)
+    ) u_write_queue (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -533,7 +538,7 @@ module ifr_bank #(
     always @(posedge inject_clk) begin
         inject_kind <= inj_kind;
         inject_code_flip <= (72'd1 << inj_bit0) | ({72{inj_double}} & (72'd1 << inj_bit1));
-        inject_tag_flip <= (32'd1 << inj_bit0[4:0]) | ({32{inj_double}} & (32'd1 << inj_bit1[4:0]));
+        inject_tag_flip <= (32'd1 << inj_bit0) | ({32{inj_double}} & (32'd1 << inj_bit1));
         inject_word_select <= 8'd1 << inj_word;
     end
 
@@ -622,7 +627,7 @@ module ifr_bank #(
     always @(posedge clk) begin
         if (!rst_n) begin
             done_valid <= 1'b0;
-            done_id <= 5'd0;
+            done_id <= {ID_WIDTH{1'b0}};
             dbg_valid <= 1'b0;
             dbg_data <= 64'd0;
             dbg_status <= 3'd0;

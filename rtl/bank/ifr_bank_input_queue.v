@@ -1,6 +1,8 @@
 // Bank input queue
 
-module ifr_bank_input_queue (
+module ifr_bank_input_queue #(
+    parameter ID_WIDTH = 6
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -10,7 +12,7 @@ module ifr_bank_input_queue (
     input  wire [29:0]  in_tag,
     input  wire [511:0] in_data,
     input  wire [63:0]  in_mask,
-    input  wire [4:0]   in_id,
+    input  wire [ID_WIDTH-1:0] in_id,
     input  wire         pop,
     output wire         head_valid,
     output wire [1:0]   head_op,
@@ -18,11 +20,13 @@ module ifr_bank_input_queue (
     output wire [29:0]  head_tag,
     output wire [511:0] head_data,
     output wire [63:0]  head_mask,
-    output wire [4:0]   head_id,
+    output wire [ID_WIDTH-1:0] head_id,
     output reg          in_credit
 );
 
-    localparam WIDTH = 621;
+    // A flit is {op, set, tag, id, mask, data}
+    localparam PAYLOAD = 30 + ID_WIDTH + 64 + 512;
+    localparam WIDTH = PAYLOAD + 10;
     localparam DEPTH = 4;
 
     // Capture the partition input register
@@ -94,15 +98,15 @@ module ifr_bank_input_queue (
             end
 
             assign entries[slot*WIDTH +: WIDTH] = flit;
-            assign entry_controls[slot*10 +: 10] = flit[620:611];
+            assign entry_controls[slot*10 +: 10] = flit[WIDTH-1 -: 10];
         end
     endgenerate
 
     // Bypass the empty queue so that an uncontended flit reads in the next cycle
-    wire [610:0] head_payload = queue_empty ? input_flit[610:0] : entries[read_slot*WIDTH +: 611];
+    wire [PAYLOAD-1:0] head_payload = queue_empty ? input_flit[PAYLOAD-1:0] : entries[read_slot*WIDTH +: PAYLOAD];
 
-    assign head_tag = head_payload[610:581];
-    assign head_id = head_payload[580:576];
+    assign head_tag = head_payload[PAYLOAD-1 -: 30];
+    assign head_id = head_payload[576 +: ID_WIDTH];
     assign head_mask = head_payload[575:512];
     assign head_data = head_payload[511:0];
 
@@ -112,7 +116,7 @@ module ifr_bank_input_queue (
 
     wire [1:0] following_slot = read_slot + 2'd1;
     wire [9:0] following_control = entry_controls[following_slot*10 +: 10];
-    wire [9:0] input_control = input_flit[620:611];
+    wire [9:0] input_control = input_flit[WIDTH-1 -: 10];
     wire [9:0] port_control = {in_op, in_set};
 
     // Pick the next head for both outcomes, then let the pop choose

@@ -1,13 +1,15 @@
 // Bank write queue
 
-module ifr_bank_write_queue (
+module ifr_bank_write_queue #(
+    parameter ID_WIDTH = 6
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         push,
     input  wire         push_way,
     input  wire [7:0]   push_set,
-    input  wire [4:0]   push_id,
+    input  wire [ID_WIDTH-1:0] push_id,
     input  wire [575:0] push_line,
     input  wire         pop,
     input  wire [7:0]   lookup_set,
@@ -16,11 +18,12 @@ module ifr_bank_write_queue (
     output wire         full,
     output wire         head_way,
     output wire [7:0]   head_set,
-    output wire [4:0]   head_id,
+    output wire [ID_WIDTH-1:0] head_id,
     output wire [575:0] head_line
 );
 
-    localparam WIDTH = 590;
+    // An entry is {way, set, id, line}
+    localparam WIDTH = 1 + 8 + ID_WIDTH + 576;
     localparam DEPTH = 4;
 
     // Track occupancy
@@ -81,7 +84,7 @@ module ifr_bank_write_queue (
             end
 
             assign entries[slot*WIDTH +: WIDTH] = entry;
-            assign slot_match[slot] = slot_valid[slot] & (entry[588:581] == lookup_set);
+            assign slot_match[slot] = slot_valid[slot] & (entry[WIDTH-2 -: 8] == lookup_set);
         end
     endgenerate
 
@@ -90,9 +93,9 @@ module ifr_bank_write_queue (
     // Present the oldest entry
     wire [WIDTH-1:0] head_entry = entries[read_slot*WIDTH +: WIDTH];
 
-    assign head_way = head_entry[589];
-    assign head_set = head_entry[588:581];
-    assign head_id = head_entry[580:576];
+    assign head_way = head_entry[WIDTH-1];
+    assign head_set = head_entry[WIDTH-2 -: 8];
+    assign head_id = head_entry[576 +: ID_WIDTH];
     assign head_line = head_entry[575:0];
 
 endmodule

@@ -1,6 +1,8 @@
 // Directory partition
 
-module ifr_dir (
+module ifr_dir #(
+    parameter ID_WIDTH = 6
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -14,20 +16,20 @@ module ifr_dir (
     input  wire [30:0]  h0_tag,
     input  wire         h0_local,
     input  wire [1:0]   h0_core,
-    input  wire [4:0]   h0_id,
+    input  wire [ID_WIDTH-1:0] h0_id,
     output wire         h0_credit,
     output wire         h0_done_valid,
-    output wire [4:0]   h0_done_id,
+    output wire [ID_WIDTH-1:0] h0_done_id,
     input  wire         h1_valid,
     input  wire [1:0]   h1_op,
     input  wire [7:0]   h1_set,
     input  wire [30:0]  h1_tag,
     input  wire         h1_local,
     input  wire [1:0]   h1_core,
-    input  wire [4:0]   h1_id,
+    input  wire [ID_WIDTH-1:0] h1_id,
     output wire         h1_credit,
     output wire         h1_done_valid,
-    output wire [4:0]   h1_done_id,
+    output wire [ID_WIDTH-1:0] h1_done_id,
 
     // Core ports
     output wire [3:0]   core_valid,
@@ -84,7 +86,8 @@ module ifr_dir (
     wire [1:0]  inj_written;
 
     ifr_dir_half #(
-        .HALF (1'b0)
+        .HALF     (1'b0),
+        .ID_WIDTH (ID_WIDTH)
     ) u_half0 (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -123,7 +126,8 @@ module ifr_dir (
     );
 
     ifr_dir_half #(
-        .HALF (1'b1)
+        .HALF     (1'b1),
+        .ID_WIDTH (ID_WIDTH)
     ) u_half1 (
         .clk               (clk),
         .rst_n             (rst_n),

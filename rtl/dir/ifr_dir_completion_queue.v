@@ -1,10 +1,12 @@
 // Directory completion queue
 
-module ifr_dir_completion_queue (
+module ifr_dir_completion_queue #(
+    parameter ID_WIDTH = 6
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        push,
-    input  wire [4:0]  push_id,
+    input  wire [ID_WIDTH-1:0] push_id,
     input  wire [3:0]  push_pending,
     output wire [2:0]  tail_index,
     output wire        full,
@@ -13,7 +15,7 @@ module ifr_dir_completion_queue (
     input  wire [3:0]  accept_if_waiting,
     input  wire [11:0] accept_index,
     output reg         done_valid,
-    output reg  [4:0]  done_id
+    output reg  [ID_WIDTH-1:0] done_id
 );
 
     // The late ready decides done_valid and the accepts of this cycle alone.
@@ -24,7 +26,7 @@ module ifr_dir_completion_queue (
     reg  [3:0]  last_accept;
     reg  [11:0] last_index;
     reg  [7:0]  last_written;
-    wire [39:0] ids;
+    wire [8*ID_WIDTH-1:0] ids;
     wire [31:0] pending;
     wire [3:0]  head_named;
 
@@ -72,7 +74,7 @@ module ifr_dir_completion_queue (
 
     always @(posedge clk) begin
         last_index <= accept_index;
-        done_id <= ids[head[2:0]*5 +: 5];
+        done_id <= ids[head[2:0]*ID_WIDTH +: ID_WIDTH];
     end
 
     // Clear one core's bit of the entry that its accepted invalidate named in
@@ -81,7 +83,7 @@ module ifr_dir_completion_queue (
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
             localparam [2:0] ENTRY = e;
-            reg  [4:0] id;
+            reg  [ID_WIDTH-1:0] id;
             reg  [3:0] written;
             wire [3:0] named;
             wire [3:0] waiting;
@@ -101,7 +103,7 @@ module ifr_dir_completion_queue (
                 end
             end
 
-            assign ids[e*5 +: 5] = id;
+            assign ids[e*ID_WIDTH +: ID_WIDTH] = id;
             assign pending[e*4 +: 4] = waiting;
         end
     endgenerate

@@ -1,7 +1,7 @@
 // Directory input queue
 
 module ifr_dir_flit_queue #(
-    parameter WIDTH = 49
+    parameter WIDTH = 50
 ) (
     input  wire             clk,
     input  wire             rst_n,

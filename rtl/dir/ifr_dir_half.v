@@ -1,7 +1,8 @@
 // Directory half
 
 module ifr_dir_half #(
-    parameter [0:0] HALF = 1'b0
+    parameter [0:0] HALF = 1'b0,
+    parameter ID_WIDTH = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,10 +15,10 @@ module ifr_dir_half #(
     input  wire [30:0]  in_tag,
     input  wire         in_local,
     input  wire [1:0]   in_core,
-    input  wire [4:0]   in_id,
+    input  wire [ID_WIDTH-1:0] in_id,
     output reg          credit,
     output wire         done_valid,
-    output wire [4:0]   done_id,
+    output wire [ID_WIDTH-1:0] done_id,
 
     // Start-up
     input  wire         clearing,
@@ -48,7 +49,7 @@ module ifr_dir_half #(
 );
 
     // A flit is {id, core, local, tag, set, op}
-    localparam FLIT = 49;
+    localparam FLIT = 44 + ID_WIDTH;
 
     // Input register
     reg            input_valid;
@@ -364,11 +365,13 @@ module ifr_dir_half #(
     assign push_payload = action_payload;
     assign inj_candidate = lookup_final & action_write;
 
-    ifr_dir_completion_queue u_completion (
+    ifr_dir_completion_queue #(
+        .ID_WIDTH (ID_WIDTH)
+    ) u_completion (
         .clk               (clk),
         .rst_n             (rst_n),
         .push              (go),
-        .push_id           (lookup_flit[48:44]),
+        .push_id           (lookup_flit[FLIT-1:44]),
         .push_pending      (action_mask),
         .tail_index        (push_index),
         .full              (completion_full),

@@ -107,7 +107,7 @@ module canterbury_ifr (
     wire [2:0]   east_issue_index;
     wire [1:0]   east_issue_bank;
     wire         east_issue_half;
-    wire [3:0]   east_issue_entry;
+    wire [4:0]   east_issue_entry;
     wire [511:0] east_data;
     wire [63:0]  east_mask;
     wire [1:0]   east_opcode;
@@ -132,7 +132,7 @@ module canterbury_ifr (
     wire [2:0]   west_issue_index;
     wire [1:0]   west_issue_bank;
     wire         west_issue_half;
-    wire [3:0]   west_issue_entry;
+    wire [4:0]   west_issue_entry;
     wire [511:0] west_data;
     wire [63:0]  west_mask;
     wire [1:0]   west_opcode;
@@ -210,25 +210,25 @@ module canterbury_ifr (
 
     // Track the acks of each direction
     wire [3:0]   bank_done_valid;
-    wire [19:0]  bank_done_id;
+    wire [23:0]  bank_done_id;
     wire [1:0]   half_done_valid;
-    wire [9:0]   half_done_id;
+    wire [11:0]  half_done_id;
 
     wire         east_tracker_free;
-    wire [3:0]   east_tracker_index;
-    wire [15:0]  east_ready;
-    wire [79:0]  east_ack_source;
-    wire [63:0]  east_ack_txn;
-    wire [119:0] east_precedence;
-    wire [15:0]  east_take;
+    wire [4:0]   east_tracker_index;
+    wire [31:0]  east_ready;
+    wire [159:0] east_ack_source;
+    wire [127:0] east_ack_txn;
+    wire [495:0] east_precedence;
+    wire [31:0]  east_take;
 
     wire         west_tracker_free;
-    wire [3:0]   west_tracker_index;
-    wire [15:0]  west_ready;
-    wire [79:0]  west_ack_source;
-    wire [63:0]  west_ack_txn;
-    wire [119:0] west_precedence;
-    wire [15:0]  west_take;
+    wire [4:0]   west_tracker_index;
+    wire [31:0]  west_ready;
+    wire [159:0] west_ack_source;
+    wire [127:0] west_ack_txn;
+    wire [495:0] west_precedence;
+    wire [31:0]  west_take;
 
     ifr_tracker #(
         .DIRECTION (0)
@@ -348,14 +348,14 @@ module canterbury_ifr (
     wire [119:0]  bank_tag;
     wire [2047:0] bank_data;
     wire [255:0]  bank_mask;
-    wire [19:0]   bank_id;
+    wire [23:0]   bank_id;
     wire [1:0]    half_valid;
     wire [3:0]    half_op;
     wire [15:0]   half_set;
     wire [61:0]   half_tag;
     wire [1:0]    half_local;
     wire [3:0]    half_core;
-    wire [9:0]    half_id;
+    wire [11:0]   half_id;
 
     ifr_xbar u_xbar (
         .clk                  (clk),
@@ -507,10 +507,10 @@ module canterbury_ifr (
         .in_tag      (bank_tag[29:0]),
         .in_data     (bank_data[511:0]),
         .in_mask     (bank_mask[63:0]),
-        .in_id       (bank_id[4:0]),
+        .in_id       (bank_id[5:0]),
         .in_credit   (bank_credit[0]),
         .done_valid  (bank_done_valid[0]),
-        .done_id     (bank_done_id[4:0]),
+        .done_id     (bank_done_id[5:0]),
         .dbg_valid   (bank_dbg_valid[0]),
         .dbg_data    (bank_dbg_data[63:0]),
         .dbg_status  (bank_dbg_status[2:0]),
@@ -538,10 +538,10 @@ module canterbury_ifr (
         .in_tag      (bank_tag[59:30]),
         .in_data     (bank_data[1023:512]),
         .in_mask     (bank_mask[127:64]),
-        .in_id       (bank_id[9:5]),
+        .in_id       (bank_id[11:6]),
         .in_credit   (bank_credit[1]),
         .done_valid  (bank_done_valid[1]),
-        .done_id     (bank_done_id[9:5]),
+        .done_id     (bank_done_id[11:6]),
         .dbg_valid   (bank_dbg_valid[1]),
         .dbg_data    (bank_dbg_data[127:64]),
         .dbg_status  (bank_dbg_status[5:3]),
@@ -569,10 +569,10 @@ module canterbury_ifr (
         .in_tag      (bank_tag[89:60]),
         .in_data     (bank_data[1535:1024]),
         .in_mask     (bank_mask[191:128]),
-        .in_id       (bank_id[14:10]),
+        .in_id       (bank_id[17:12]),
         .in_credit   (bank_credit[2]),
         .done_valid  (bank_done_valid[2]),
-        .done_id     (bank_done_id[14:10]),
+        .done_id     (bank_done_id[17:12]),
         .dbg_valid   (bank_dbg_valid[2]),
         .dbg_data    (bank_dbg_data[191:128]),
         .dbg_status  (bank_dbg_status[8:6]),
@@ -600,10 +600,10 @@ module canterbury_ifr (
         .in_tag      (bank_tag[119:90]),
         .in_data     (bank_data[2047:1536]),
         .in_mask     (bank_mask[255:192]),
-        .in_id       (bank_id[19:15]),
+        .in_id       (bank_id[23:18]),
         .in_credit   (bank_credit[3]),
         .done_valid  (bank_done_valid[3]),
-        .done_id     (bank_done_id[19:15]),
+        .done_id     (bank_done_id[23:18]),
         .dbg_valid   (bank_dbg_valid[3]),
         .dbg_data    (bank_dbg_data[255:192]),
         .dbg_status  (bank_dbg_status[11:9]),
@@ -636,20 +636,20 @@ module canterbury_ifr (
         .h0_tag        (half_tag[30:0]),
         .h0_local      (half_local[0]),
         .h0_core       (half_core[1:0]),
-        .h0_id         (half_id[4:0]),
+        .h0_id         (half_id[5:0]),
         .h0_credit     (half_credit[0]),
         .h0_done_valid (half_done_valid[0]),
-        .h0_done_id    (half_done_id[4:0]),
+        .h0_done_id    (half_done_id[5:0]),
         .h1_valid      (half_valid[1]),
         .h1_op         (half_op[3:2]),
         .h1_set        (half_set[15:8]),
         .h1_tag        (half_tag[61:31]),
         .h1_local      (half_local[1]),
         .h1_core       (half_core[3:2]),
-        .h1_id         (half_id[9:5]),
+        .h1_id         (half_id[11:6]),
         .h1_credit     (half_credit[1]),
         .h1_done_valid (half_done_valid[1]),
-        .h1_done_id    (half_done_id[9:5]),
+        .h1_done_id    (half_done_id[11:6]),
         .core_valid    (core_valid),
         .core_payload  (core_payload),
         .core_ready    (core_ready),

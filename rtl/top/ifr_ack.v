@@ -1,6 +1,8 @@
 // Ack slot pass-through and merge
 
-module ifr_ack (
+module ifr_ack #(
+    parameter ENTRIES = 32
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -11,11 +13,11 @@ module ifr_ack (
     output reg          out_valid,
     output wire [63:0]  out_slot,
 
-    input  wire [15:0]  ready,
-    input  wire [79:0]  entry_source,
-    input  wire [63:0]  entry_txn,
-    input  wire [119:0] precedence,
-    output reg  [15:0]  take
+    input  wire [ENTRIES-1:0] ready,
+    input  wire [ENTRIES*5-1:0] entry_source,
+    input  wire [ENTRIES*4-1:0] entry_txn,
+    input  wire [ENTRIES*(ENTRIES-1)/2-1:0] precedence,
+    output reg  [ENTRIES-1:0] take
 );
 
     integer i;
@@ -42,53 +44,59 @@ module ifr_ack (
         .q   (slot)
     );
 
-    // Find the ready acks that may use this slot
-    reg [15:0] candidate;
+    // Find the ready ack whose own slot this is
+    // A source does not reuse a txn before every stop has acknowledged it,
+    // so at most one entry matches a valid slot, and no order is needed.
+    reg [ENTRIES-1:0] matching;
 
     always @* begin
-        for (i = 0; i < 16; i = i + 1) begin
-            if (slot_valid)
-                candidate[i] = ready[i] & (entry_source[i*5 +: 5] == slot[40:36]) & (entry_txn[i*4 +: 4] == slot[35:32]);
-            else
-                candidate[i] = ready[i];
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            matching[i] = ready[i] & (entry_source[i*5 +: 5] == slot[40:36]) & (entry_txn[i*4 +: 4] == slot[35:32]);
         end
     end
 
-    // Pick the one that became ready first, lowest entry on a tie
-    reg beaten;
+    // Pick the ack for an empty slot: the one that became ready first,
+    // lowest entry on a tie. It depends on the tracker alone, not on the slot.
+    reg [ENTRIES-1:0] oldest;
+    reg               beaten;
 
     always @* begin
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             beaten = 1'b0;
-            for (j = 0; j < 16; j = j + 1) begin
+            for (j = 0; j < ENTRIES; j = j + 1) begin
                 if (j < i)
-                    beaten = beaten | (candidate[j] & precedence[j*15 - j*(j-1)/2 + i - j - 1]);
+                    beaten = beaten | (ready[j] & precedence[j*(ENTRIES-1) - j*(j-1)/2 + i - j - 1]);
                 else if (j > i)
-                    beaten = beaten | (candidate[j] & ~precedence[i*15 - i*(i-1)/2 + j - i - 1]);
+                    beaten = beaten | (ready[j] & ~precedence[i*(ENTRIES-1) - i*(i-1)/2 + j - i - 1]);
             end
-            take[i] = candidate[i] & ~beaten;
+            oldest[i] = ready[i] & ~beaten;
         end
+    end
+
+    always @* begin
+        take = slot_valid ? matching : oldest;
     end
 
     // Merge into the slot
-    wire        merging = |take;
+    wire        any_ready = |ready;
+    wire        matched = |matching;
     wire [31:0] own_bit = 32'd1 << stop_id;
-    reg  [4:0]  take_source;
-    reg  [3:0]  take_txn;
+    reg  [4:0]  oldest_source;
+    reg  [3:0]  oldest_txn;
 
     always @* begin
-        take_source = 5'd0;
-        take_txn = 4'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            take_source = take_source | (entry_source[i*5 +: 5] & {5{take[i]}});
-            take_txn = take_txn | (entry_txn[i*4 +: 4] & {4{take[i]}});
+        oldest_source = 5'd0;
+        oldest_txn = 4'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            oldest_source = oldest_source | (entry_source[i*5 +: 5] & {5{oldest[i]}});
+            oldest_txn = oldest_txn | (entry_txn[i*4 +: 4] & {4{oldest[i]}});
         end
     end
 
-    wire [63:0] filled_slot = {23'd0, take_source, take_txn, own_bit};
+    wire [63:0] filled_slot = {23'd0, oldest_source, oldest_txn, own_bit};
     wire [63:0] joined_slot = {slot[63:32], slot[31:0] | own_bit};
-    wire [63:0] merge_next = slot_valid ? (merging ? joined_slot : slot) : filled_slot;
-    wire        merge_valid_next = slot_valid | merging;
+    wire [63:0] merge_next = slot_valid ? (matched ? joined_slot : slot) : filled_slot;
+    wire        merge_valid_next = slot_valid | any_ready;
 
     // Carry the slot to the far edge
     reg         merge_valid;

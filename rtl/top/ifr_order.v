@@ -14,7 +14,7 @@ module ifr_order (
     input  wire [1:0]  east_head_bank,
     input  wire        east_head_half,
     input  wire        east_tracker_free,
-    input  wire [3:0]  east_tracker_index,
+    input  wire [4:0]  east_tracker_index,
     output wire        east_pop,
 
     input  wire        west_arrival_valid,
@@ -27,7 +27,7 @@ module ifr_order (
     input  wire [1:0]  west_head_bank,
     input  wire        west_head_half,
     input  wire        west_tracker_free,
-    input  wire [3:0]  west_tracker_index,
+    input  wire [4:0]  west_tracker_index,
     output wire        west_pop,
 
     input  wire [3:0]  bank_credit,
@@ -44,13 +44,13 @@ module ifr_order (
     output reg  [2:0]  east_issue_index,
     output reg  [1:0]  east_issue_bank,
     output reg         east_issue_half,
-    output reg  [3:0]  east_issue_entry,
+    output reg  [4:0]  east_issue_entry,
 
     output reg         west_issue_valid,
     output reg  [2:0]  west_issue_index,
     output reg  [1:0]  west_issue_bank,
     output reg         west_issue_half,
-    output reg  [3:0]  west_issue_entry,
+    output reg  [4:0]  west_issue_entry,
 
     output reg         dbg_issue_valid,
     output reg  [1:0]  dbg_issue_bank,

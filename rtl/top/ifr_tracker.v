@@ -1,7 +1,9 @@
 // Ack tracker of one direction
 
 module ifr_tracker #(
-    parameter DIRECTION = 0
+    parameter DIRECTION = 0,
+    parameter ENTRIES = 32,
+    parameter INDEX_WIDTH = 5
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -11,77 +13,82 @@ module ifr_tracker #(
     input  wire [4:0]   reserve_source,
     input  wire [3:0]   reserve_txn,
     output wire         free_any,
-    output reg  [3:0]   free_index,
+    output reg  [INDEX_WIDTH-1:0] free_index,
 
     input  wire [3:0]   bank_done_valid,
-    input  wire [19:0]  bank_done_id,
+    input  wire [4*(INDEX_WIDTH+1)-1:0] bank_done_id,
     input  wire [1:0]   half_done_valid,
-    input  wire [9:0]   half_done_id,
+    input  wire [2*(INDEX_WIDTH+1)-1:0] half_done_id,
 
-    output wire [15:0]  ready,
-    output reg  [79:0]  entry_source,
-    output reg  [63:0]  entry_txn,
-    output reg  [119:0] precedence,
-    input  wire [15:0]  take
+    output wire [ENTRIES-1:0] ready,
+    output reg  [ENTRIES*5-1:0] entry_source,
+    output reg  [ENTRIES*4-1:0] entry_txn,
+    output reg  [ENTRIES*(ENTRIES-1)/2-1:0] precedence,
+    input  wire [ENTRIES-1:0] take
 );
 
     integer i;
     integer j;
 
-    reg [15:0] busy;
-    reg [15:0] broadcast;
-    reg [15:0] bank_done;
-    reg [15:0] half_done;
+    localparam ID_WIDTH = INDEX_WIDTH + 1;
+
+    reg [ENTRIES-1:0] busy;
+    reg [ENTRIES-1:0] broadcast;
+    reg [ENTRIES-1:0] bank_done;
+    reg [ENTRIES-1:0] half_done;
 
     // Pick the lowest free entry
-    wire [15:0] entry_free = ~busy;
-    wire [15:0] reserve_select = entry_free & (~entry_free + 16'd1) & {16{reserve}};
+    wire [ENTRIES-1:0] entry_free = ~busy;
+    wire [ENTRIES-1:0] reserve_select = entry_free & (~entry_free + 1'b1) & {ENTRIES{reserve}};
 
     assign free_any = |entry_free;
 
     always @* begin
-        free_index = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
+        free_index = {INDEX_WIDTH{1'b0}};
+        for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
             if (entry_free[i])
-                free_index = i[3:0];
+                free_index = i[INDEX_WIDTH-1:0];
         end
     end
 
     // Match completions to entries
-    reg [15:0] bank_hit;
-    reg [15:0] half_hit;
+    reg [ENTRIES-1:0] bank_hit;
+    reg [ENTRIES-1:0] half_hit;
 
     always @* begin
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             bank_hit[i] = 1'b0;
             half_hit[i] = 1'b0;
             for (j = 0; j < 4; j = j + 1) begin
-                bank_hit[i] = bank_hit[i] | (bank_done_valid[j] & (bank_done_id[j*5 +: 5] == {DIRECTION[0], i[3:0]}));
+                bank_hit[i] = bank_hit[i] | (bank_done_valid[j] & (bank_done_id[j*ID_WIDTH +: ID_WIDTH] == {DIRECTION[0], i[INDEX_WIDTH-1:0]}));
             end
             for (j = 0; j < 2; j = j + 1) begin
-                half_hit[i] = half_hit[i] | (half_done_valid[j] & (half_done_id[j*5 +: 5] == {DIRECTION[0], i[3:0]}));
+                half_hit[i] = half_hit[i] | (half_done_valid[j] & (half_done_id[j*ID_WIDTH +: ID_WIDTH] == {DIRECTION[0], i[INDEX_WIDTH-1:0]}));
             end
         end
     end
 
     // Join the bank and half completions
-    wire [15:0] bank_done_next = (bank_done | bank_hit) & ~reserve_select;
-    wire [15:0] half_done_next = (half_done | half_hit) & ~reserve_select;
-    wire [15:0] joined_next = busy & bank_done_next & half_done_next;
-    wire [15:0] unicast_finish = joined_next & ~broadcast;
-    wire [15:0] newly_ready = joined_next & broadcast & ~ready;
+    // A free entry is never joined, so the join does not wait for the
+    // reservation, which only clears the stored flags.
+    wire [ENTRIES-1:0] bank_done_seen = bank_done | bank_hit;
+    wire [ENTRIES-1:0] half_done_seen = half_done | half_hit;
+    wire [ENTRIES-1:0] bank_done_next = bank_done_seen & ~reserve_select;
+    wire [ENTRIES-1:0] half_done_next = half_done_seen & ~reserve_select;
+    wire [ENTRIES-1:0] joined_next = busy & bank_done_seen & half_done_seen;
+    wire [ENTRIES-1:0] unicast_finish = joined_next & ~broadcast;
 
     assign ready = busy & broadcast & bank_done & half_done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            busy <= 16'd0;
-            broadcast <= 16'd0;
-            bank_done <= 16'd0;
-            half_done <= 16'd0;
+            busy <= {ENTRIES{1'b0}};
+            broadcast <= {ENTRIES{1'b0}};
+            bank_done <= {ENTRIES{1'b0}};
+            half_done <= {ENTRIES{1'b0}};
         end else begin
             busy <= (busy & ~take & ~unicast_finish) | reserve_select;
-            broadcast <= (broadcast & ~reserve_select) | (reserve_select & {16{reserve_broadcast}});
+            broadcast <= (broadcast & ~reserve_select) | (reserve_select & {ENTRIES{reserve_broadcast}});
             bank_done <= bank_done_next;
             half_done <= half_done_next;
         end
@@ -90,10 +97,10 @@ module ifr_tracker #(
     // Record the acknowledgement fields
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_source <= 80'd0;
-            entry_txn <= 64'd0;
+            entry_source <= {ENTRIES*5{1'b0}};
+            entry_txn <= {ENTRIES*4{1'b0}};
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
                 if (reserve_select[i]) begin
                     entry_source[i*5 +: 5] <= reserve_source;
                     entry_txn[i*4 +: 4] <= reserve_txn;
@@ -104,19 +111,34 @@ module ifr_tracker #(
 
     // Order the ready acks
     // Bit n of precedence, for the pair i < j, is 1 when entry i goes before
-    // entry j. Entries that become ready together go lowest first.
+    // entry j. Entries that become ready together go lowest first. The stored
+    // order is brought up to date one cycle after an entry becomes ready, and
+    // the output applies that cycle's update, so that the completions from
+    // the partitions reach only the ready flags.
+    reg [ENTRIES-1:0] ready_seen;
+    reg [ENTRIES*(ENTRIES-1)/2-1:0] stored_precedence;
+    wire [ENTRIES-1:0] fresh = ready & ~ready_seen;
+
+    always @* begin
+        for (i = 0; i < ENTRIES - 1; i = i + 1) begin
+            for (j = i + 1; j < ENTRIES; j = j + 1) begin
+                if (fresh[j])
+                    precedence[i*(ENTRIES-1) - i*(i-1)/2 + j - i - 1] = 1'b1;
+                else if (fresh[i])
+                    precedence[i*(ENTRIES-1) - i*(i-1)/2 + j - i - 1] = 1'b0;
+                else
+                    precedence[i*(ENTRIES-1) - i*(i-1)/2 + j - i - 1] = stored_precedence[i*(ENTRIES-1) - i*(i-1)/2 + j - i - 1];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            precedence <= 120'd0;
+            ready_seen <= {ENTRIES{1'b0}};
+            stored_precedence <= {ENTRIES*(ENTRIES-1)/2{1'b0}};
         end else begin
-            for (i = 0; i < 15; i = i + 1) begin
-                for (j = i + 1; j < 16; j = j + 1) begin
-                    if (newly_ready[j])
-                        precedence[i*15 - i*(i-1)/2 + j - i - 1] <= 1'b1;
-                    else if (newly_ready[i])
-                        precedence[i*15 - i*(i-1)/2 + j - i - 1] <= 1'b0;
-                end
-            end
+            ready_seen <= ready;
+            stored_precedence <= precedence;
         end
     end
 

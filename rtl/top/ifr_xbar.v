@@ -8,7 +8,7 @@ module ifr_xbar (
     input  wire          east_issue_valid,
     input  wire [1:0]    east_issue_bank,
     input  wire          east_issue_half,
-    input  wire [3:0]    east_issue_entry,
+    input  wire [4:0]    east_issue_entry,
     input  wire [511:0]  east_data,
     input  wire [63:0]   east_mask,
     input  wire [1:0]    east_opcode,
@@ -19,7 +19,7 @@ module ifr_xbar (
     input  wire          west_issue_valid,
     input  wire [1:0]    west_issue_bank,
     input  wire          west_issue_half,
-    input  wire [3:0]    west_issue_entry,
+    input  wire [4:0]    west_issue_entry,
     input  wire [511:0]  west_data,
     input  wire [63:0]   west_mask,
     input  wire [1:0]    west_opcode,
@@ -39,7 +39,7 @@ module ifr_xbar (
     output wire [119:0]  bank_tag,
     output wire [2047:0] bank_data,
     output wire [255:0]  bank_mask,
-    output wire [19:0]   bank_id,
+    output wire [23:0]   bank_id,
 
     output reg  [1:0]    half_valid,
     output wire [3:0]    half_op,
@@ -47,7 +47,7 @@ module ifr_xbar (
     output wire [61:0]   half_tag,
     output wire [1:0]    half_local,
     output wire [3:0]    half_core,
-    output wire [9:0]    half_id
+    output wire [11:0]   half_id
 );
 
     genvar k;
@@ -67,16 +67,16 @@ module ifr_xbar (
             assign bank_from_west[k] = west_issue_valid & (west_issue_bank == k);
             assign bank_from_dbg[k] = dbg_issue_valid & (dbg_issue_bank == k);
 
-            wire [620:0] east_request = {east_op, east_line[9:2], east_line[39:10], east_mask, east_data, 1'b0, east_issue_entry};
-            wire [620:0] west_request = {west_op, west_line[9:2], west_line[39:10], west_mask, west_data, 1'b1, west_issue_entry};
-            wire [620:0] dbg_request = {2'd3, dbg_issue_set, 26'd0, dbg_issue_way, dbg_issue_word, west_mask, west_data, 5'd0};
-            wire [620:0] request = bank_from_east[k] ? east_request : (bank_from_dbg[k] ? dbg_request : west_request);
-            wire [620:0] bank_register;
+            wire [621:0] east_request = {east_op, east_line[9:2], east_line[39:10], east_mask, east_data, 1'b0, east_issue_entry};
+            wire [621:0] west_request = {west_op, west_line[9:2], west_line[39:10], west_mask, west_data, 1'b1, west_issue_entry};
+            wire [621:0] dbg_request = {2'd3, dbg_issue_set, 26'd0, dbg_issue_way, dbg_issue_word, west_mask, west_data, 6'd0};
+            wire [621:0] request = bank_from_east[k] ? east_request : (bank_from_dbg[k] ? dbg_request : west_request);
+            wire [621:0] bank_register;
 
             // The debug read sends whatever the westbound read port shows as
             // data, because the bank ignores data and mask for op 3.
             ifr_gated_register #(
-                .WIDTH (621)
+                .WIDTH (622)
             ) u_bank_register (
                 .clk     (clk),
                 .scan_en (scan_en),
@@ -85,12 +85,12 @@ module ifr_xbar (
                 .q       (bank_register)
             );
 
-            assign bank_op[k*2 +: 2] = bank_register[620:619];
-            assign bank_set[k*8 +: 8] = bank_register[618:611];
-            assign bank_tag[k*30 +: 30] = bank_register[610:581];
-            assign bank_mask[k*64 +: 64] = bank_register[580:517];
-            assign bank_data[k*512 +: 512] = bank_register[516:5];
-            assign bank_id[k*5 +: 5] = bank_register[4:0];
+            assign bank_op[k*2 +: 2] = bank_register[621:620];
+            assign bank_set[k*8 +: 8] = bank_register[619:612];
+            assign bank_tag[k*30 +: 30] = bank_register[611:582];
+            assign bank_mask[k*64 +: 64] = bank_register[581:518];
+            assign bank_data[k*512 +: 512] = bank_register[517:6];
+            assign bank_id[k*6 +: 6] = bank_register[5:0];
         end
     endgenerate
 
@@ -103,12 +103,12 @@ module ifr_xbar (
             assign half_from_east[k] = east_issue_valid & (east_issue_half == k);
             assign half_from_west[k] = west_issue_valid & (west_issue_half == k);
 
-            wire [48:0] east_request = {east_op, east_line[10:3], east_line[39:11], east_line[1:0], east_requester_local, east_core, 1'b0, east_issue_entry};
-            wire [48:0] west_request = {west_op, west_line[10:3], west_line[39:11], west_line[1:0], west_requester_local, west_core, 1'b1, west_issue_entry};
-            wire [48:0] half_register;
+            wire [49:0] east_request = {east_op, east_line[10:3], east_line[39:11], east_line[1:0], east_requester_local, east_core, 1'b0, east_issue_entry};
+            wire [49:0] west_request = {west_op, west_line[10:3], west_line[39:11], west_line[1:0], west_requester_local, west_core, 1'b1, west_issue_entry};
+            wire [49:0] half_register;
 
             ifr_gated_register #(
-                .WIDTH (49)
+                .WIDTH (50)
             ) u_half_register (
                 .clk     (clk),
                 .scan_en (scan_en),
@@ -117,12 +117,12 @@ module ifr_xbar (
                 .q       (half_register)
             );
 
-            assign half_op[k*2 +: 2] = half_register[48:47];
-            assign half_set[k*8 +: 8] = half_register[46:39];
-            assign half_tag[k*31 +: 31] = half_register[38:8];
-            assign half_local[k] = half_register[7];
-            assign half_core[k*2 +: 2] = half_register[6:5];
-            assign half_id[k*5 +: 5] = half_register[4:0];
+            assign half_op[k*2 +: 2] = half_register[49:48];
+            assign half_set[k*8 +: 8] = half_register[47:40];
+            assign half_tag[k*31 +: 31] = half_register[39:9];
+            assign half_local[k] = half_register[8];
+            assign half_core[k*2 +: 2] = half_register[7:6];
+            assign half_id[k*6 +: 6] = half_register[5:0];
         end
     endgenerate
 

@@ -10,6 +10,7 @@ module tb_ifr_bank;
     localparam OP_DEBUG      = 2'd3;
 
     localparam int LATENCY = 5;
+    localparam int IDS = 64;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
@@ -19,7 +20,7 @@ module tb_ifr_bank;
     logic [29:0]  in_tag = 30'd0;
     logic [511:0] in_data = 512'd0;
     logic [63:0]  in_mask = 64'd0;
-    logic [4:0]   in_id = 5'd0;
+    logic [5:0]   in_id = 6'd0;
     logic         inj_arm = 1'b0;
     logic         inj_kind = 1'b0;
     logic         inj_double = 1'b0;
@@ -29,7 +30,7 @@ module tb_ifr_bank;
 
     wire          in_credit;
     wire          done_valid;
-    wire [4:0]    done_id;
+    wire [5:0]    done_id;
     wire          dbg_valid;
     wire [63:0]   dbg_data;
     wire [2:0]    dbg_status;
@@ -94,9 +95,9 @@ module tb_ifr_bank;
 
     debug_result_t expected_debug [$];
 
-    logic outstanding [32];
-    int   send_edge [32];
-    int   done_edge [32];
+    logic outstanding [IDS];
+    int   send_edge [IDS];
+    int   done_edge [IDS];
     int   expected_ce = 0;
     int   expected_ue = 0;
     int   expected_tag = 0;
@@ -327,7 +328,7 @@ module tb_ifr_bank;
         waited = 0;
         while (credits == 0 || outstanding[next_id]) begin
             in_valid = 1'b0;
-            next_id = (next_id + 1) % 32;
+            next_id = (next_id + 1) % IDS;
             if (credits == 0 || next_id == 0) begin
                 next_cycle();
                 waited++;
@@ -339,7 +340,7 @@ module tb_ifr_bank;
         end
         id = next_id;
         last_id = id;
-        next_id = (next_id + 1) % 32;
+        next_id = (next_id + 1) % IDS;
         credits--;
         model_access(op, set, tag, data, mask, id);
         send_edge[id] = edge_count + 1;
@@ -350,7 +351,7 @@ module tb_ifr_bank;
         in_tag = tag;
         in_data = data;
         in_mask = mask;
-        in_id = id[4:0];
+        in_id = id[5:0];
         next_cycle();
         in_valid = 1'b0;
     endtask
@@ -361,7 +362,7 @@ module tb_ifr_bank;
 
     function automatic int outstanding_count();
         int count = 0;
-        for (int id = 0; id < 32; id++)
+        for (int id = 0; id < IDS; id++)
             count += int'(outstanding[id]);
         return count;
     endfunction
@@ -395,7 +396,7 @@ module tb_ifr_bank;
         inject_pending_kind = kind;
         inject_pending_word = word[2:0];
         inject_pending_code = ((72'd1 << bit0) | (double_flip ? (72'd1 << bit1) : 72'd0));
-        inject_pending_tag = ((32'd1 << bit0[4:0]) | (double_flip ? (32'd1 << bit1[4:0]) : 32'd0));
+        inject_pending_tag = ((32'd1 << bit0) | (double_flip ? (32'd1 << bit1) : 32'd0));
         next_cycle();
         next_cycle();
     endtask
@@ -433,7 +434,7 @@ module tb_ifr_bank;
         inject_pending = 1'b0;
         repeat (cycles) next_cycle();
         credits = 0;
-        for (int id = 0; id < 32; id++)
+        for (int id = 0; id < IDS; id++)
             outstanding[id] = 1'b0;
         expected_debug.delete();
         for (int set = 0; set < 256; set++) begin
@@ -561,6 +562,35 @@ module tb_ifr_bank;
         uncontended("old tag misses", OP_UPDATE, 11, 30'h0770, random_line(), {64{1'b1}});
         uncontended("flipped tag hits", OP_INVALIDATE, 11, 30'h0773, 512'd0, 64'd0);
         check_model("flipped tag hits", 11, 0, 1'b0, 30'h0773);
+
+        // Flip nothing for tag bit numbers past the entry, though the injection counts
+        arm_injection(1'b1, 1'b0, 62, 0, 0);
+        uncontended("tag bit past the entry", OP_FILL, 12, 30'h0780, line_a, 64'd0);
+        disarm_injection();
+        uncontended("entry kept with one bit past", OP_UPDATE, 12, 30'h0780, random_line(), {64{1'b1}});
+        check_model("entry kept with one bit past", 12, 0, 1'b1, 30'h0780);
+        arm_injection(1'b1, 1'b1, 32, 33, 0);
+        uncontended("two tag bits past the entry", OP_FILL, 13, 30'h0781, line_a, 64'd0);
+        disarm_injection();
+        uncontended("entry kept with two bits past", OP_UPDATE, 13, 30'h0781, random_line(), {64{1'b1}});
+        check_model("entry kept with two bits past", 13, 0, 1'b1, 30'h0781);
+        check_debug_line(12, 0);
+        check_debug_line(13, 0);
+        drain("tag bits past the entry");
+
+        // Flip the one bit in range of a double injection, which breaks parity
+        arm_injection(1'b1, 1'b1, 3, 36, 0);
+        uncontended("second tag bit past the entry", OP_FILL, 14, 30'h0782, line_b, 64'd0);
+        disarm_injection();
+        uncontended("dropped by the first bit", OP_UPDATE, 14, 30'h0782, random_line(), {64{1'b1}});
+        check_model("dropped by the first bit", 14, 0, 1'b0, 30'h0782);
+        arm_injection(1'b1, 1'b1, 69, 7, 0);
+        uncontended("first tag bit past the entry", OP_FILL, 15, 30'h0783, line_b, 64'd0);
+        disarm_injection();
+        uncontended("dropped by the second bit", OP_UPDATE, 15, 30'h0783, random_line(), {64{1'b1}});
+        check_model("dropped by the second bit", 15, 0, 1'b0, 30'h0783);
+        if (seen_tag != 3)
+            fail("tag errors from one bit in range were not counted");
 
         // Correct and count a single data error
         arm_injection(1'b0, 1'b0, 17, 0, 3);
@@ -780,7 +810,7 @@ module tb_ifr_bank;
         for (int set = 0; set < 256; set++)
             for (int way = 0; way < 2; way++)
                 model_entry[set][way] = 32'd0;
-        for (int id = 0; id < 32; id++)
+        for (int id = 0; id < IDS; id++)
             outstanding[id] = 1'b0;
 
         apply_reset(6);

@@ -27,10 +27,10 @@ module ifr_dir_tb;
     reg  [30:0]  h_tag [2];
     reg  [1:0]   h_local;
     reg  [1:0]   h_core [2];
-    reg  [4:0]   h_id [2];
+    reg  [5:0]   h_id [2];
     wire [1:0]   h_credit;
     wire [1:0]   h_done_valid;
-    wire [4:0]   h_done_id [2];
+    wire [5:0]   h_done_id [2];
     wire [3:0]   core_valid;
     wire [191:0] core_payload;
     reg  [3:0]   core_ready;
@@ -302,8 +302,8 @@ module ifr_dir_tb;
                 end else begin
                     done_next[h] = n + 1;
                     flit_done_edge[n] = edge_count;
-                    if (h_done_id[h] !== n[4:0])
-                        fail($sformatf("half %0d completed id %0d, expected %0d", h, h_done_id[h], n[4:0]));
+                    if (h_done_id[h] !== n[5:0])
+                        fail($sformatf("half %0d completed id %0d, expected %0d", h, h_done_id[h], n[5:0]));
                     if (flit_outstanding[n] != 0)
                         fail($sformatf("flit %0d completed with %0d invalidates not accepted", n, flit_outstanding[n]));
                 end
@@ -406,7 +406,7 @@ module ifr_dir_tb;
                 h_tag[h] = flit_tag[n];
                 h_local[h] = flit_local[n];
                 h_core[h] = flit_core[n];
-                h_id[h] = n[4:0];
+                h_id[h] = n[5:0];
                 flit_edge5[n] = edge_count + 1;
             end
         end
@@ -863,6 +863,30 @@ module ifr_dir_tb;
             expect_latency(n, 5, "access after the write-back");
         end
 
+        $display("ecc: bit numbers past the entry flip nothing and still count as applied");
+        arm(43, 0, 0);
+        single(0, FILL, 8'h58, 31'h0000_6100, 1, 2'd1, n);
+        single(0, UPDATE, 8'h58, 31'h0000_6100, 0, 2'd0, n);
+        expect_latency(n, 5, "first bit past the entry");
+        arm(69, 100, 1);
+        single(1, FILL, 8'h58, 31'h0000_6101, 1, 2'd1, n);
+        single(1, UPDATE, 8'h58, 31'h0000_6101, 0, 2'd0, n);
+        expect_latency(n, 5, "both bits past the entry");
+
+        // A double injection with one bit past the entry flips the other bit alone
+        arm(100, 5, 1);
+        single(0, FILL, 8'h59, 31'h0000_6102, 1, 2'd1, n);
+        mark = edge_count;
+        single(0, UPDATE, 8'h59, 31'h0000_6102, 0, 2'd0, n);
+        expect_latency(n, 6, "second bit alone");
+        expect_invalidates(mark, 1, line_payload(0, 8'h59, 31'h0000_6102), 1, "second bit alone");
+        arm(5, 127, 1);
+        single(1, FILL, 8'h59, 31'h0000_6103, 1, 2'd1, n);
+        mark = edge_count;
+        single(1, UPDATE, 8'h59, 31'h0000_6103, 0, 2'd0, n);
+        expect_latency(n, 6, "first bit alone");
+        expect_invalidates(mark, 1, line_payload(1, 8'h59, 31'h0000_6103), 1, "first bit alone");
+
         $display("ecc: a double flip invalidates all cores and clears the entry");
         single(1, FILL, 8'h60, 31'h0000_7001, 1, 2'd0, n);
         arm(3, 20, 1);
@@ -1148,7 +1172,7 @@ module ifr_dir_tb;
             h_tag[h] = 31'd0;
             h_local[h] = 1'b0;
             h_core[h] = 2'd0;
-            h_id[h] = 5'd0;
+            h_id[h] = 6'd0;
             seen_ce[h] = 0;
             seen_ue[h] = 0;
         end

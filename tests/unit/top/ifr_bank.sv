@@ -12,10 +12,10 @@ module ifr_bank (
     input  wire [29:0]  in_tag,
     input  wire [511:0] in_data,
     input  wire [63:0]  in_mask,
-    input  wire [4:0]   in_id,
+    input  wire [5:0]   in_id,
     output reg          in_credit,
     output reg          done_valid,
-    output reg  [4:0]   done_id,
+    output reg  [5:0]   done_id,
     output reg          dbg_valid,
     output reg  [63:0]  dbg_data,
     output reg  [2:0]   dbg_status,
@@ -36,7 +36,7 @@ module ifr_bank (
         logic [1:0]  op;
         logic [7:0]  set;
         logic [29:0] tag;
-        logic [4:0]  id;
+        logic [5:0]  id;
         logic [7:0]  data_low;
     } request_t;
 

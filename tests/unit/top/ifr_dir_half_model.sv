@@ -9,10 +9,10 @@ module ifr_dir_half_model (
     input  wire [30:0] in_tag,
     input  wire        in_local,
     input  wire [1:0]  in_core,
-    input  wire [4:0]  in_id,
+    input  wire [5:0]  in_id,
     output reg         credit,
     output reg         done_valid,
-    output reg  [4:0]  done_id
+    output reg  [5:0]  done_id
 );
 
     typedef struct packed {
@@ -21,7 +21,7 @@ module ifr_dir_half_model (
         logic [30:0] tag;
         logic        local_stop;
         logic [1:0]  core;
-        logic [4:0]  id;
+        logic [5:0]  id;
     } request_t;
 
     request_t log_queue [$];
@@ -29,7 +29,7 @@ module ifr_dir_half_model (
     int       stall_cycles;
 
     request_t queue [$];
-    logic [4:0] stage_id [6:9];
+    logic [5:0] stage_id [6:9];
     logic       stage_valid [6:9];
     int         startup;
     logic       input_valid;

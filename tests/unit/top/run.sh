@@ -14,4 +14,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module to
 
 echo "unit: running ${1:-all}"
 "$build/obj/Vtop_tb" +test=${1:-all} | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q "UNIT PASS"
+grep -q "^UNIT PASS$" "$build/run.log"

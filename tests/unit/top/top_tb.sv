@@ -625,7 +625,7 @@ module top_tb;
         repeat (80) @(negedge clk);
         check(dut.u_bank0.log_queue.size() == 8, $sformatf("ties: bank 0 saw %0d requests", dut.u_bank0.log_queue.size()));
         for (int n = 0; n < 4 && dut.u_bank0.log_queue.size() == 8; n++) begin
-            first_east = dut.u_bank0.log_queue[2 * n].id[4] == 1'b0;
+            first_east = dut.u_bank0.log_queue[2 * n].id[5] == 1'b0;
             check(first_east == (n % 2 == 0), $sformatf("ties: tie %0d went %s first", n, first_east ? "east" : "west"));
             check(dut.u_bank0.log_cycle[2 * n + 1] == dut.u_bank0.log_cycle[2 * n] + 1,
                   $sformatf("ties: tie %0d reached the bank in cycles %0d and %0d", n, dut.u_bank0.log_cycle[2 * n], dut.u_bank0.log_cycle[2 * n + 1]));
