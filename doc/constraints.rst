@@ -71,8 +71,12 @@ Every budget counts from the mean clock arrival at the level's registers:
 each file sources ``/opt/signoff/sdc.tcl``, the SDC procedures of the sign-off command, and gives
 every input and output delay the clock and reference pin that
 ``at_mean_arrival`` returns. Before the tree is built that is the bare clock.
-Every minimum delay is 0, so each level closes hold with no credit from the
-wire outside it.
+Every minimum delay but one is 0, so each level closes hold with no credit
+from the wire outside it. The directory's ``core_ready`` inputs have a
+minimum input delay of 15 ps. Each ready pin is reached through the top's
+port buffer in the rows above the directory, which gives those 15 ps of
+hold, so the directory adds no hold buffers on inputs whose setup is tight
+(see Partitions).
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF. In the partition files the drivers are left out while
@@ -230,13 +234,13 @@ Four groups differ from this:
   port buffers in the rows above the directory, a few microns away. The
   outputs have 320 ps, 50 ps over the specification's 270 ps for the buffer
   and the skew allowance, and the directory keeps 326 ps. The ready inputs
-  have 360 ps and a hold budget of 15 ps, and the directory keeps 286 ps.
-  The top's tree clocks the directory ahead of the top's registers for the
-  paths from its outputs into the trackers, and the top's clock paths to
-  the reference register and to the directory's pin together take some
-  40 ps of derate at SS. With 320 ps, ``core3_ready`` missed setup by
-  14.6 ps at the top with 58.9 ps of hold to spare (run 66). The top's port
-  buffer gives the 15 ps of hold back.
+  have 360 ps and the 15 ps hold budget given under Port budgets, and the
+  directory keeps 286 ps. The top's tree clocks the directory ahead of the
+  top's registers for the paths from its outputs into the trackers, and the
+  top's clock paths to the reference register and to the directory's pin
+  together take some 40 ps of derate at SS. With 320 ps, ``core3_ready``
+  missed setup by 14.6 ps at the top with 58.9 ps of hold to spare
+  (run 66).
 * In ``shift`` every partition port has 5 ns: the top's 4 ns outside the die
   and up to 1 ns of the top's own wiring.
 
@@ -415,13 +419,11 @@ its own (four core enables and the error count enable), so the bits need not
 change in the same cycle. The crossings check searches ``func`` alone, since
 ``shift`` only moves the chains, each of which stays in one domain.
 
-The reset entry is open. Synthesis builds the ``test_mode`` bypass in
-``ifr_reset_sync`` as one ``OA222`` gate that holds the redundant term
-``rst_n | stage2``. With ``test_mode`` at 0 the output still follows
-``stage2`` alone, but the pin now reaches ``u_reset.top_reset`` beside the
-synchronizer, and the check fails on it. The bypass must keep the form of a
-multiplexer through synthesis for the entry to pass. The timing bound on
-``rst_n`` covers the extra path meanwhile.
+``ifr_reset_sync`` instantiates its ``test_mode`` bypass as library cells
+(``INVx1_ASAP7_75t_R`` and ``AO22x1_ASAP7_75t_R``), so that synthesis
+cannot merge the pin into the functional path. With ``test_mode`` at 0 the
+pin reaches only the synchronizer's first stage, and the reset entry passes
+with the others.
 
 Using the files in a flow
 -------------------------
@@ -469,7 +471,9 @@ lists the scan ports under ``[[inserted]]``: the RTL carries them with
 stitches the chains, so equivalence and gate simulation hold ``scan_en`` and
 ``test_mode`` at 0. The partitions are tested where they stand, by the top's
 testbench (``dut.u_bank0``, ``dut.u_dir``). The macro power figures are in
-the locked limits. The supply sources of the top are not chosen yet.
+the locked limits. The top's supply sources are its bump positions, which
+``flow/power_sources.py`` writes into the top's configuration (``make
+power-sources``).
 
 Floorplan and scan targets
 --------------------------
@@ -553,30 +557,10 @@ What has been run
    * - Run
      - Input
      - Result
-   * - ``signoff run --early``, each level
-     - synthesized netlists
-     - ``lock``, ``sdc``, ``constrained`` and ``exceptions`` pass in both
-       modes at every level
-   * - ``signoff run --early``, ``ifr_bank`` and ``ifr_dir``
-     - ``3_place.def`` of each, with the chains stitched
-     - the same checks and the tap rule pass
-   * - ``signoff run --early``, top
-     - synthesized netlist with the partitions' SS and FF views
-     - stops on the missing TT views of the partitions. With the SS view
-       copied in for TT, everything passes but the derate item, which then
-       reads the partitions as typical-only. That is taken to come from the
-       copy, and must be seen again with real TT views.
-   * - ``signoff run --only crossings``, top
-     - the top's ``2_pdn.def``, before scan stitching
-     - every ``clk`` and ``pclk`` crossing passes as listed; the reset entry
-       fails as described under Crossings
-   * - ``signoff run --only lock,design``, each level
-     - sources
-     - pass
-   * - ``scripts/check_targets.py``
-     - ``3_place.def`` of every level
-     - all three pass; at the top the 13 chains hold 18,807 top flops, 92 of
-       them on ``pclk`` in chain 12
+   * - Whole sign-off run, each level
+     - the routed layouts of run 74 (``runs/signoff/``)
+     - ``sdc``, ``constrained``, ``exceptions``, ``clocks`` and
+       ``crossings`` pass at every level, the reset entry included
    * - ``scripts/check_targets.py``
      - ``3_place.def`` of ``ifr_bank`` broken by ``make_cases.py
        --break-partition``
@@ -585,6 +569,5 @@ What has been run
      - the small cases
      - 4 passed, 0 failed
 
-No layout has reached the clock tree yet, so the reference pins of the port
-budgets, slack and the clock checks have not been judged at any level, and
-the crossings check has not seen a final netlist.
+Earlier runs, with their figures, are in the run table and records in
+``runs/``.

@@ -193,6 +193,63 @@ Budgets
        (runs 29, 30 and 35).
      - Top floorplan trials and the top route records (runs 28 to 50) in
        ``runs/``
+   * - B8
+     - A stop back-pressured by updates acknowledges 3,000 broadcasts at
+       1.002 flits per cycle, against 1.666 when the same flits are
+       unicasts. With a launch gap of 16 cycles the own slot was merged on
+       edge 18, so a flit that waited more than 6 cycles in its ring input
+       buffer missed it. At full rate every slot is some broadcast's own
+       slot and none is empty, so each waiting ack held one of its
+       direction's 16 tracker entries until the tracker filled and issue
+       stopped, and the stop acknowledged one flit per two cycles per
+       input.
+     - medium
+     - A source launches a broadcast's ack slot 32 cycles after the
+       broadcast, so the own slot is merged on edge 34 and an ack that is
+       ready up to 22 cycles late still takes it. Each direction's tracker
+       holds 32 entries, reserved at issue and freed at the merge, so one
+       broadcast per cycle still issues, and the tracker id sent to the
+       partitions is 6 bits.
+     - ``+test=ack_rate``
+   * - B9
+     - Both inputs send hitting updates to bank 0 whenever they hold
+       credits. The bank takes one per two cycles, so each input runs at
+       0.25 flits per cycle and a flit waits 36 to 40 cycles in the stop,
+       beyond the 22 that the own slot allows. With 80% of the free slots
+       taken by other broadcasts the stop ran at 0.357 flits per cycle
+       against 0.503 as unicasts, and with all of them taken it stopped
+       after 11 acks with both trackers full.
+     - high
+     - What the block assumes states a figure: while a direction's flits
+       wait longer than 22 cycles, the ring leaves an empty slot in that
+       direction in at least one cycle in four, the rate of one input
+       when both inputs share a bank.
+     - Scratch bench of the review (not in the project); the project's
+       bench runs the one-bank-per-input case alone
+   * - B10
+     - Six stops in a row eastbound, bank-0 updates from a source ahead of
+       stop 1, and a westbound stream into bank 0 at stop 3. The credit
+       waits add up along the path (21 cycles before stop 3), so the own
+       slots reach stop 3 ahead of their flits, the late acks fill the
+       ring, and stop 3 takes 0.276 flits per cycle as broadcasts against
+       0.500 as unicasts (0.249 when the last stop is 4, 0.188 when 6).
+     - medium
+     - None inside the stop that keeps the 14-cycle latency: the ack of a
+       flit that waited upstream can only use a later slot. The 22-cycle
+       allowance counts the waits of the whole path, and the empty-slot
+       figure of B9 bounds the rest; both stand in What the block
+       assumes.
+     - Scratch chain bench of the review (not in the project)
+   * - B11
+     - A broadcast that ends at stop 9 frees a cycle, and stop 9's source
+       sends its own broadcast in it. The first broadcast's slot passes
+       stop 9 in the cycle in which the second one's slot must start, so a
+       launch exactly 32 cycles after the broadcast cannot always be kept.
+     - low
+     - The gap is stated as at most 32 cycles: a source that finds the
+       cycle taken launches earlier, and that broadcast's allowance shrinks
+       by as much.
+     - None; the rule is in What the block assumes
 
 Second review
 -------------
@@ -237,7 +294,7 @@ Second review
        waits forever for it.
      - high
      - A ready ack takes its own slot or an empty one, whichever passes
-       first. The launch gap of 16 cycles is stated as an assumption.
+       first. The source's launch gap is stated as an assumption (see B8).
      - ``+test=directed`` (``directed_late_slot``); model run ``msg``, whose
        variant with the own slot alone deadlocks
    * - S5

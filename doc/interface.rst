@@ -285,8 +285,9 @@ flits leave unchanged and in their arrival order.
 A flit that is forwarded and finds a downstream credit leaves on the far edge
 4 cycles after it entered: a flit on the ``ring_e_in`` pins in cycle 0 is on
 the ``ring_e_out`` pins in cycle 4. This holds whenever the downstream credit
-that it spends was on the ``ring_*_out_credit`` pin at least 3 cycles before
-the flit arrived.
+that it spends was on the ``ring_*_out_credit`` pin no later than the cycle in
+which the flit arrived. A flit whose credit comes later leaves 4 cycles after
+that credit is on the pin.
 
 Credits
 -------
@@ -295,8 +296,8 @@ Each ring input has an 8-entry buffer. A sender may send one flit per credit
 that it holds. The block pulses ``ring_*_in_credit`` for one cycle for each
 buffer entry that is freed, which happens once the flit has left both the
 forward queue and the local queue (a flit that needs only one of them frees
-its entry when it leaves that one). At most one credit is returned per cycle
-on each input.
+its entry when it leaves that one). The forward and local queues advance
+independently. At most one credit is returned per cycle on each input.
 
 After ``rst_n`` every sender's count is zero. The block waits 16 cycles after
 its own reset ends and then returns 8 credits, one per cycle. The first
@@ -387,13 +388,14 @@ directions the block keeps this rule: a flit never overtakes an older flit
 of the other direction with the same bank and bank set, or with the same
 directory half and directory set. Two flits that arrive in the same cycle
 on the two inputs and meet on a bank set or a directory set are processed in
-either order; the order is free. Flits with different bank sets and
-different directory sets are processed in any order, and no outcome depends
-on it.
+either order, which is free, but in the same order in the bank and in the
+directory half. Any order that these rules do not fix, directly or through
+other flits, is free, and no outcome depends on the order of two flits that
+share no bank set and no directory set.
 
-Each bank and each directory half processes its flits in the order in which
-they reach it, and every state change of a set is seen by the next flit to
-that set.
+The block issues its local flits in one order that keeps these rules, and
+each bank and directory half processes its flits in that order. Every state
+change of a set is seen by the next flit to that set.
 
 Bank behaviour
 --------------
@@ -437,9 +439,10 @@ cleared, it counts as a miss, and the bank's tag error counter rises by one
 (once for each access, however many ways failed). A fill that drops a way
 may install into it, since it is then the lowest invalid way.
 
-An update that hits reads the eight words. A single-bit error in a word is
-corrected before the merge, the corrected word is written back, and the
-bank's correctable counter rises by one (once for each access). If any word
+An update that hits reads the eight words. A single-bit error in a word's
+72-bit codeword, check bits included, is corrected before the merge, the
+corrected word is written back, and the bank's correctable counter rises by
+one (once for each access). If any word
 holds an uncorrectable error, the update writes nothing, clears the line's
 valid bit and the uncorrectable counter rises by one (the correctable counter
 does not, even if other words were corrected). No word with an
@@ -495,10 +498,10 @@ XOR bits 7:4. It depends on the flit alone, so the outcome for one set never
 depends on flits to other sets.
 
 A flit sends at most one invalidate to each core. An entry with a single-bit
-error is corrected, written back and counted once for each access in the
-directory correctable counter. This costs the half one extra cycle, and one
-more when the flit itself writes nothing, because the write-back then takes
-a read slot. A hitting invalidate writes its entry back with the tag, the
+error (check bits included) is corrected, written back and counted once for
+each access in the directory correctable counter. This costs the half one
+extra cycle, and one more when the flit itself writes nothing, because the
+write-back then takes a read slot. A hitting invalidate writes its entry back with the tag, the
 valid bit at 0 and no sharers. If a flit matches more than one way, the
 invalidates go to the union of their sharers and the lowest matching way is
 the one written. If any of
@@ -534,10 +537,12 @@ the invalidate.
 
 A core must accept invalidates without waiting on ring traffic or on acks.
 If a core's enable bit in ``CTRL`` is 0, its port shows no valid and its
-invalidates are dropped as if accepted. A change of an enable bit reaches the
-port three ``clk`` cycles after the synchronized value changes. Each core's invalidates from one
-directory half leave in that half's processing order. Invalidates from the
-two halves interleave in any order. When both halves push to one core in the
+invalidates are dropped as if accepted. ``coreN_valid`` is cleared or
+restored one cycle after the synchronized enable changes, which is on the
+third ``clk`` edge after the ``pclk`` edge that completes the write of
+``CTRL``. Each core's invalidates from one directory half leave in that
+half's processing order. Invalidates from the two halves interleave in any
+order. When both halves push to one core in the
 same cycle, half 0's invalidate goes first.
 
 APB registers
@@ -545,8 +550,9 @@ APB registers
 
 The APB port follows AMBA APB with ``PREADY`` and ``PSLVERR``. Addresses are
 byte addresses, and each register is 32 bits. Registers marked ``pclk`` reply
-with no wait state. Reserved bits read 0. Registers marked ``clk`` are read across the clock
-domains and reply after a handshake of a few ``pclk`` cycles. Unmapped
+with no wait state. Reserved bits read 0. Registers marked ``clk`` are read
+across the clock domains and reply with four wait states at the rated
+clocks, and a debug read with more while flits keep its bank busy. Unmapped
 addresses reply at once with ``PSLVERR`` at 1 and read data 0. An address
 with bits 1:0 or 11:8 not zero is unmapped. Writes to read-only registers
 are ignored without an error. ``apb_prdata`` is zero except in the cycle
@@ -716,29 +722,29 @@ While the pclk domain is in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``apb_pready`` is held at 0, so no transfer completes. A transfer started
-in the first cycle after ``preset_n`` rises completes once the synchronized
-reset has ended, two ``pclk`` cycles later. ``STATUS[0]`` restarts at 1 with
-the ``pclk`` domain and shows the ``clk`` domain's state two ``pclk`` cycles
-later, so a read of a ``clk`` register in those two cycles replies with
-``PSLVERR``. A ``preset_n`` withdraws a pending arm, although an injection
+in the first cycle after ``preset_n`` rises completes with one wait state.
+``STATUS[0]`` restarts at 1 with the ``pclk`` domain and shows the ``clk``
+domain's state two ``pclk`` cycles later, so a read of a ``clk`` register in
+those two cycles replies with ``PSLVERR``. A ``preset_n`` withdraws a pending arm, although an injection
 already handed to the ``clk`` domain in that cycle may still take place.
 
 Reset of one domain alone
 -------------------------
 
 Every output is idle from the eighth ``clk`` cycle after ``rst_n`` falls
-until the reset ends.
-``rst_n`` alone clears the ring buffers, the queues, the ack tracker, the
-bank valid and replacement bits, the error counters, and starts the
+until the reset ends: no flit, no ack slot, no credit and no invalidate is
+valid. ``rst_n`` alone clears the ring buffers, the queues, the ack tracker,
+the bank valid and replacement bits, the error counters, and starts the
 directory clear. Flits, ack slots and credits on the links at that time are
-lost, as at every stop. Every output is idle during the reset: no flit, no
-ack slot, no credit and no invalidate is valid. ``CTRL``, ``INJ_BITS`` and
-``DBG_ADDR`` keep their values.
+lost, as at every stop. ``CTRL``, ``INJ_BITS``, ``DBG_ADDR`` and the fields
+of ``INJ_CTRL`` other than the arm bit keep their values.
 
 ``preset_n`` alone returns ``CTRL``, ``INJ_CTRL``, ``INJ_BITS`` and
-``DBG_ADDR`` to their reset values. Core enables and error counting then
-return to their reset value (enabled) two ``clk`` cycles after the
-synchronized change. Ring, bank and directory traffic goes on.
+``DBG_ADDR`` to their reset values on the first ``pclk`` edge of the
+synchronized reset, the third after ``preset_n`` falls. Core enables and
+error counting return to their reset value (enabled) on the third ``clk``
+edge after that ``pclk`` edge, as after a write of ``CTRL``. Ring, bank and
+directory traffic goes on.
 
 What the block assumes
 ----------------------
@@ -747,11 +753,22 @@ What the block assumes
   apart.
 * A sender sends a flit only with a credit, and a stop's flits for a
   direction enter that direction in the order in which it must see them.
-* A source launches a broadcast's ack slot 16 cycles after the broadcast
-  leaves it, so the slot reaches each stop 16 cycles after its flit as long
-  as the flit has not waited for a credit. A stop that misses the slot by up
-  to 6 cycles of delay still merges into it. A source removes its own slots
-  when they return and leaves empty slots often enough for late acks.
+* A source launches a broadcast's ack slot 32 cycles after the broadcast
+  leaves it, or earlier where that cycle already carries a slot, and removes
+  its own slots when they return. The slot then reaches each stop at most
+  32 cycles after its flit, less the cycles that the flit waited for credits
+  on the way. An ack that is ready up to 22 cycles later than uncontended
+  still merges into its own slot, so a flit may wait up to 22 cycles in all,
+  for credits before this stop and in this stop's buffer and queues, less
+  any cycles by which its slot was launched early. At the rates that the
+  banks and halves allow, the ack of a flit that waited longer needs an
+  empty slot.
+* While flits of a direction wait longer than that, the ring leaves an
+  empty slot in that direction in at least one cycle in four. That is the
+  rate at which a stop takes the flits of one input when both inputs send
+  updates to one bank. With fewer empty slots the late acks hold their
+  tracker entries, and the direction stops issuing flits once all 32 are
+  held (see the microarchitecture page, Top units).
 * No broadcast reaches its own source. ``txn`` is not reused by a source
   until the earlier broadcast with that number has been acknowledged by
   every stop.

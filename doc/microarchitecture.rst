@@ -106,8 +106,12 @@ on edge k, and its read data is captured in a register on edge k+1.
 Forwarded flits use edges 1 (input register), 2 (buffer entry), 3 (forward
 mid-die register) and 4 (output register). Ack slots use edges 1 (ack input
 register), 2 (merge register), 3 (transport register) and 4 (output
-register), so a slot that enters in edge 11 of a flit's timeline is merged
-on edge 12.
+register), so a slot that enters on edge 11 of a flit's timeline is merged
+on edge 12. A broadcast's own slot, launched by its source 32 cycles after
+the flit, is on the ack input pins in cycle 32, enters on edge 33 and is
+merged on edge 34, unless the flit waited for a credit before this stop.
+An ack that is ready by edge 33, 22 cycles after the uncontended edge 11,
+still takes it.
 
 Bank partition ports
 --------------------
@@ -165,15 +169,16 @@ other side.
      - Byte mask (update only)
    * - ``in_id``
      - in
-     - 5
-     - Ack tracker entry, returned with the completion
+     - 6
+     - Ack tracker id ``{direction, entry[4:0]}``, direction 1 for
+       westbound, returned with the completion
    * - ``in_credit``
      - out
      - 1
      - One input queue entry freed
    * - ``done_valid``, ``done_id``
      - out
-     - 1, 5
+     - 1, 6
      - Completion of a fill, update or invalidate
    * - ``dbg_valid``
      - out
@@ -301,15 +306,15 @@ Directory partition ports
      - Requesting core
    * - ``h0_id``, ``h1_id``
      - in
-     - 5
-     - Ack tracker entry
+     - 6
+     - Ack tracker id, as in the bank
    * - ``h0_credit``, ``h1_credit``
      - out
      - 1
      - One input queue entry of the half freed
    * - ``h0_done_valid``, ``h0_done_id``, and the same for ``h1``
      - out
-     - 1, 5
+     - 1, 6
      - Completion
    * - ``core_valid``, ``core_payload``, ``core_ready``
      - out, out, in
@@ -412,7 +417,7 @@ Top units
      - 2x4 crossbar registers toward the banks and 2x2 toward the
        directory halves, debug read insertion
    * - ``ifr_tracker``
-     - 16 entries per direction, reserved at issue, joined on bank and
+     - 32 entries per direction, reserved at issue, joined on bank and
        half completion
    * - ``ifr_ack``
      - One per direction: ack input, merge, transport and output registers
@@ -436,6 +441,14 @@ reset the round-robin pointer favours the eastbound head. ``dbg_grant`` is a
 registered pulse in the cycle in which the debug read sits in the issue
 register, and the register file drops ``dbg_req`` on the edge on which it
 samples it.
+
+The tracker size follows from the launch gap. A broadcast's entry is
+reserved on edge 3 and, when its ack merges into its own slot, freed on
+edge 34, so it is held for 31 cycles and can be reserved again by the issue
+decision that loads on edge 35, 32 cycles after the first. One broadcast
+per cycle in each direction therefore needs 32 entries. An ack that misses
+its own slot keeps its entry until an empty slot passes, and issue in its
+direction stops while all 32 are held.
 
 The arrival stamps of the plan are kept as a relative-age matrix: for every
 pair of an eastbound and a westbound buffer entry one bit says which is

@@ -42,7 +42,11 @@ Targets
      - ring and ack 330 ps, core 270 ps, APB 4 ns
    * - Throughput
      - two flits per cycle when they fall in different banks and
-       directory halves
+       directory halves. Every update costs its bank two cycles that no
+       fill can use, a read and a write (a completion alone when nothing
+       is written), whatever its mask and whether it hits, and a flit that
+       writes its directory entry (a hitting invalidate or a local fill)
+       costs its half two cycles.
    * - Latency
      - at most 14 cycles from ring input pins to ack output pins,
        uncontended, for every bank
@@ -308,11 +312,12 @@ session of its own from an SDC without driving cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 94ab875, whose change loads the ring input and
-ack slot registers on every clock (a port valid had reached a clock gate's
-enable, -101.9 ps after the top's clock tree, run 33). Every level has been
-routed from that RTL. A later RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit. The bank's input
+The RTL is frozen at commit 75916e3, whose change gives each direction's
+ack tracker 32 entries behind a 32-cycle launch gap and makes bank tag
+injections beyond the word flip nothing, each with a bench run that failed
+before it (``ack_rate``, ``ecc``). Every level has been routed from that
+RTL. A later RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit. The bank's input
 register keeps its clock gate on ``in_valid``: loading it on every clock
 was tried, and moved the bank's worst setup end to its request inputs at
 -22.8 ps on 75 ends (run 44), against -16.4 ps on 3 ends with the gate.
