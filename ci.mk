@@ -21,23 +21,30 @@ ci-function-%: ci-lock
 	@echo "ci: function $*"
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$*.function
 
-# Build every level through placement, with its pictures, then route as far as each level goes
-# A level that does not reach its routed database must be listed as route_LEVEL in signoff/pending.
+# Build every level through placement, with its pictures, then route as far
+# as each level goes. A level whose route targets fail must be listed as
+# route_LEVEL in signoff/pending. A routed level's setup or hold slack after
+# the ECO, where negative, must be listed under LEVEL:slack, whole or by
+# item, or under eco_setup_LEVEL or eco_hold_LEVEL where sign-off meets it.
 # The layout waits for the bench checks, whose runs take 32 to 34 s of the bench's 40 s limit
 # alone and came within 1.3 s of it on a loaded machine.
+CI_ROUTED := $(BUILD)/ci/routed
+CI_ROUTE_STATUS := $(BUILD)/ci/route.status
 ci-flow: ci-function
 	@echo "ci: flow"
+	tests/cases/route/run.sh
 	$(MAKE) -j2 place images
-	-$(MAKE) -j2 -k route
-	@for level in $(SIGNOFF_LEVELS); do \
-	    if [ -f $(BUILD)/$$level/final.def ]; then \
-	        echo "ci: $$level routed"; \
-	    elif grep -q "^route_$$level " signoff/pending; then \
-	        echo "ci: $$level not routed, listed in signoff/pending"; \
-	    else \
-	        echo "ci: $$level not routed and not listed"; exit 1; \
-	    fi; \
-	done
+	@rm -rf $(CI_ROUTED) $(CI_ROUTE_STATUS) && mkdir -p $(CI_ROUTED)
+	$(MAKE) -j2 -k $(addprefix ci-route-,$(SIGNOFF_LEVELS)); status=$$?; mkdir -p $(CI_ROUTED) && echo $$status > $(CI_ROUTE_STATUS)
+	python3 scripts/check_route.py $(SIGNOFF_LEVELS) --build $(BUILD) --routed $(CI_ROUTED) \
+	    --route-status $$(cat $(CI_ROUTE_STATUS))
+
+# Mark each level whose route targets were all made
+.PHONY: $(addprefix ci-route-,$(LEVELS))
+$(addprefix ci-route-,$(PARTITIONS)): ci-route-%: final-% abstract-%
+	@mkdir -p $(CI_ROUTED) && touch $(CI_ROUTED)/$*
+ci-route-canterbury_ifr: final-canterbury_ifr
+	@mkdir -p $(CI_ROUTED) && touch $(CI_ROUTED)/canterbury_ifr
 
 # Hold each placed layout to the constraints' limits before routing
 ci-early: ci-flow
