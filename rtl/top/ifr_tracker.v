@@ -69,16 +69,15 @@ module ifr_tracker #(
     end
 
     // Join the bank and half completions
-    // A free entry is never joined, so the join does not wait for the
-    // reservation, which only clears the stored flags.
-    wire [ENTRIES-1:0] bank_done_seen = bank_done | bank_hit;
-    wire [ENTRIES-1:0] half_done_seen = half_done | half_hit;
-    wire [ENTRIES-1:0] bank_done_next = bank_done_seen & ~reserve_select;
-    wire [ENTRIES-1:0] half_done_next = half_done_seen & ~reserve_select;
-    wire [ENTRIES-1:0] joined_next = busy & bank_done_seen & half_done_seen;
-    wire [ENTRIES-1:0] unicast_finish = joined_next & ~broadcast;
+    // The completions only set the stored flags. A broadcast is ready, and a
+    // unicast frees its entry, from the flags, one edge after its join, so
+    // the partitions' outputs reach no wider logic.
+    wire [ENTRIES-1:0] bank_done_next = (bank_done | bank_hit) & ~reserve_select;
+    wire [ENTRIES-1:0] half_done_next = (half_done | half_hit) & ~reserve_select;
+    wire [ENTRIES-1:0] joined = busy & bank_done & half_done;
+    wire [ENTRIES-1:0] unicast_finish = joined & ~broadcast;
 
-    assign ready = busy & broadcast & bank_done & half_done;
+    assign ready = joined & broadcast;
 
     always @(posedge clk) begin
         if (!rst_n) begin
