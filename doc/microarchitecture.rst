@@ -435,8 +435,12 @@ for each credit would take only 0.8 flits per cycle. A partition therefore
 drives ``in_credit`` from a register loaded on the edge on which the entry
 leaves its queue. The downstream ring credit is registered twice after the
 far-edge pin, and the second register feeds the send decision. Buffer and
-tracker entries are allocated lowest index first. A unicast frees its
-tracker entry on edge 11, a broadcast on the edge of its ack merge. After
+tracker entries are allocated lowest index first. The completions of the
+bank and the half only set the entry's flags on edge 11; a unicast frees
+its entry on edge 12, and a broadcast on the edge of its ack merge. The
+order of the ready entries is stored one edge after the entry becomes
+ready, and the tracker's output applies that edge's update, so that the
+partitions' outputs reach no logic beyond the flags. After
 reset the round-robin pointer favours the eastbound head. ``dbg_grant`` is a
 registered pulse in the cycle in which the debug read sits in the issue
 register, and the register file drops ``dbg_req`` on the edge on which it

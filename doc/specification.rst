@@ -312,10 +312,11 @@ session of its own from an SDC without driving cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 75916e3, whose change gives each direction's
-ack tracker 32 entries behind a 32-cycle launch gap and makes bank tag
+The RTL is frozen at commit ed1688b. Commit 75916e3 gave each direction's ack
+tracker 32 entries behind a 32-cycle launch gap and made bank tag
 injections beyond the word flip nothing, each with a bench run that failed
-before it (``ack_rate``, ``ecc``). Every level has been routed from that
+before it (``ack_rate``, ``ecc``), and commit ed1688b moved the tracker's
+decisions onto its stored flags (-48.9 ps into the tracker, run 86). Every level has been routed from that
 RTL. A later RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit. The bank's input
 register keeps its clock gate on ``in_valid``: loading it on every clock
