@@ -70,3 +70,9 @@ set eco_hold_allow_setup 1
 # a limit of 35%.
 set eco_fast_vt_swap 1
 set eco_fast_vt_hold 10
+
+# Cells that an input port drives keep 25 ps. On run 74 an SLVT BUFx2, the
+# only cell of ring_w_in_flit[543], kept 10 ps of hold here and missed by
+# 3.9 ps at SS in sign-off, whose timing of the port wires differs from the
+# flow's.
+set eco_fast_vt_port_hold 25

@@ -96,6 +96,15 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 set cut [cut_rows $keepout]
 puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 
+# Rows between the keep-out and the directory
+# The four rows between the keep-out's north edge and the directory are
+# crossed by no strap below M7, and their cells' wires were routed round over
+# the directory. On run 74 they held eight of the top's slew misses and its
+# worst VDD drop, so they are cut above the keep-out's width.
+lassign $keepout keepout_low keepout_bottom keepout_high keepout_top
+set cut [cut_rows [list $keepout_low $keepout_top $keepout_high $dir_y]]
+puts "floorplan: $cut rows cut between the keep-out and the directory"
+
 # Ring port registers
 # The ring and ack pins lie on the side edges beside the south banks, and
 # their wires cross those banks on M6 into the top's region, whose west and

@@ -121,7 +121,11 @@ proc exact_pin {inst_name pin_name} {
 # A second round mends hold alone where the routes of the first left it
 # missing (-1.4 ps at FF on a bank input that the first round's repair had
 # padded to +7.9 ps on its estimate, run 48).
-for {set round 1} {$round <= 2} {incr round} {
+# A level may ask for more rounds (eco_rounds).
+if {![info exists eco_rounds]} {
+    set eco_rounds 2
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
         set trim_again [expr {[info exists eco_trim_again] && $eco_trim_again && [sta::worst_slack_cmd max] < 0}]
         set setup_again [expr {[info exists eco_setup_again_sequence] && [sta::worst_slack_cmd max] < 0}]
@@ -316,7 +320,9 @@ for {set round 1} {$round <= 2} {incr round} {
 # fastest threshold of the same footprint, where a level asks for it
 # (eco_fast_vt_swap). Each cell keeps its place and its wires. A cell whose
 # pins hold less than the level's hold margin (eco_fast_vt_hold) keeps its
-# threshold.
+# threshold, and one that an input port drives less than the level's port
+# margin (eco_fast_vt_port_hold). The scan enable is free meanwhile, so that
+# the scan inputs' hold counts too.
 proc fast_master {name} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
         return ""
@@ -327,36 +333,62 @@ proc fast_master {name} {
     }
     return $master
 }
+proc driven_by_input {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 if {[info exists eco_fast_vt_swap] && $eco_fast_vt_swap && [sta::worst_slack_cmd max] < 0} {
+    if {![info exists eco_fast_vt_port_hold]} {
+        set eco_fast_vt_port_hold $eco_fast_vt_hold
+    }
     set swapped 0
     for {set pass 1} {$pass <= 4} {incr pass} {
-        set count 0
+        # Gather the cells on the paths that miss setup in the functional mode
+        set candidates {}
         foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
             foreach pin [[$end path] pins] {
                 set cell [$pin instance]
                 set inst [$block findInst [get_full_name $cell]]
-                if {$inst eq "NULL"} {
-                    continue
-                }
-                set fast [fast_master [[$inst getMaster] getName]]
-                if {$fast eq ""} {
-                    continue
-                }
-                set held 0
-                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    if {[get_property $output slack_min] < $eco_fast_vt_hold} {
-                        set held 1
-                    }
-                }
-                if {!$held && ![$inst isDoNotTouch]} {
-                    replace_cell $cell [$fast getName]
-                    incr count
+                if {$inst ne "NULL" && [fast_master [[$inst getMaster] getName]] ne ""} {
+                    dict set candidates [$inst getName] [list $inst $cell]
                 }
             }
         }
-        puts "eco: pass $pass swapped $count cells on paths that miss setup to the fastest threshold"
+
+        # Judge their hold with the scan enable free, then swap
+        unset_case_analysis [get_ports scan_en]
+        set count 0
+        foreach {name objects} $candidates {
+            lassign $objects inst cell
+            set margin $eco_fast_vt_hold
+            if {[driven_by_input $inst]} {
+                set margin $eco_fast_vt_port_hold
+            }
+            set held 0
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[get_property $output slack_min] < $margin} {
+                    set held 1
+                }
+            }
+            if {!$held && ![$inst isDoNotTouch]} {
+                replace_cell $cell [[fast_master [[$inst getMaster] getName]] getName]
+                incr count
+            }
+        }
+        set_case_analysis 0 [get_ports scan_en]
+        puts "eco: pass $pass swapped $count of [dict size $candidates] cells on paths that miss setup to the fastest threshold"
         incr swapped $count
-        if {!$count || [sta::worst_slack_cmd max] >= 0} {
+        if {!$count} {
             break
         }
     }
