@@ -87,3 +87,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 75,canterbury_ifr,final,-22.2,-72.9,-6.4,not recorded,0,not recorded,2026-12-23-port-strip.rst
 76,canterbury_ifr,final,0.0,0.0,-3.8,not recorded,0,not recorded,2026-12-23-port-strip.rst
 77,canterbury_ifr,final,-3.5,-3.5,-25.6,not recorded,0,185380,2026-12-23-port-strip.rst
+78,ifr_bank,final,0.0,0.0,8.1,not recorded,0,21807,2026-12-24-ack-tracker.rst
+78,ifr_dir,final,0.0,0.0,5.9,not recorded,0,28710,2026-12-24-ack-tracker.rst
+78,canterbury_ifr,final,-0.7,-0.7,-5.5,not recorded,0,185363,2026-12-24-ack-tracker.rst
+79,ifr_bank,final,-14.7,-38.6,3.9,not recorded,0,21632,2026-12-24-ack-tracker.rst
+79,ifr_dir,final,0.0,0.0,5.7,not recorded,0,28802,2026-12-24-ack-tracker.rst
+79,canterbury_ifr,final,-55.1,-5292.3,-13.4,not recorded,0,186307,2026-12-24-ack-tracker.rst
+80,canterbury_ifr,final,-56.7,-15661.0,-3.8,not recorded,0,186303,2026-12-24-ack-tracker.rst
+81,canterbury_ifr,final,-39.9,-14086.0,-13.5,not recorded,0,186389,2026-12-24-ack-tracker.rst
+82,ifr_bank,grt,-1.1,-2.1,7.2,1818,not run,not recorded,2026-12-24-ack-tracker.rst
+83,ifr_bank,final,-1.8,-3.2,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
+84,canterbury_ifr,final,-50.2,-32867.0,5.1,not recorded,0,185964,2026-12-24-ack-tracker.rst
+85,canterbury_ifr,final,-86.3,-34065.3,6.6,not recorded,0,186075,2026-12-24-ack-tracker.rst
+86,canterbury_ifr,final,-48.9,-1876.9,0.2,not recorded,0,186562,2026-12-24-ack-tracker.rst
+87,ifr_bank,final,-13.9,-61.6,6.4,not recorded,0,21908,2026-12-24-ack-tracker.rst
+88,ifr_bank,final,-1.8,-3.2,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
+89,ifr_bank,final,-1.1,-1.1,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
+90,canterbury_ifr,final,-11.4,-45.0,-15.0,not recorded,0,186362,2026-12-24-ack-tracker.rst

@@ -16,7 +16,7 @@ canterbury_ifr,timed_endpoints,84068
 canterbury_ifr,wire_length_um,1.94816e+06
 ifr_bank,bench_flits_per_cycle,2
 ifr_bank,bench_latency_cycles,14
-ifr_bank,cell_area_um2,7602.61
+ifr_bank,cell_area_um2,7429.06
 ifr_bank,core_area_um2,32147.9
 ifr_bank,die_area_um2,32147.9
 ifr_bank,excepted_endpoints,0
