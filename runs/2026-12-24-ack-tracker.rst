@@ -1,7 +1,7 @@
 Ack tracker of 32 entries and its layouts, 2026-12-24
 =====================================================
 
-Runs 78 to 90 of the run table laid out the RTL change of commit 75916e3
+Runs 78 to 91 of the run table laid out the RTL change of commit 75916e3
 (each direction's ack tracker at 32 entries behind a 32-cycle launch gap,
 a 6-bit tracker id into the partitions, bank tag injections beyond the word
 flipping nothing) and mended what it moved. The partitions ran on four
@@ -55,6 +55,7 @@ Run  Change                                                          Setup      
 85   84, ring input registers moved toward the mean at the tree      -86.3 ps   +6.6 ps
 86   84, order matrix one edge late, swap gathers in func mode       -48.9 ps   +0.2 ps
 90   86, unicast frees on edge 12, bank of run 89                    -11.4 ps   -15.0 ps
+91   90, ack slot registers fenced by the edges                      -47.0 ps   -1.0 ps
 ===  ==============================================================  =========  =========
 
 The swap to the fastest threshold now judges hold with the scan enable
@@ -82,6 +83,13 @@ registers are clocked 63 ps after the reference there. The reference
 register's clock scales with the corner more than the long clock wires to
 the east edge do, so these registers lose setup at SS and hold at FF. This
 was not mended.
+
+Sign-off on run 90 read -30.3 ps at SS on ``ack_w_in_slot[37]``, whose
+slot register stood beside the trackers behind two buffers of 68 and 61 ps.
+Run 91 fenced the slot registers by the edges with the ring's input
+registers. Its worst setup end moved to the register file's debug read
+data from bank 2 (-47.0 ps), a path of about 500 ps of wire and buffers
+across the die, and run 90 was kept.
 
 Bank runs
 ---------

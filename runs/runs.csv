@@ -104,3 +104,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 88,ifr_bank,final,-1.8,-3.2,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
 89,ifr_bank,final,-1.1,-1.1,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
 90,canterbury_ifr,final,-11.4,-45.0,-15.0,not recorded,0,186362,2026-12-24-ack-tracker.rst
+91,canterbury_ifr,final,-47.0,-705.8,-1.0,not recorded,0,186411,2026-12-24-ack-tracker.rst
