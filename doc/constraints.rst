@@ -558,7 +558,7 @@ What has been run
      - Input
      - Result
    * - Whole sign-off run, each level
-     - the routed layouts of run 74 (``runs/signoff/``)
+     - the routed layouts of run 90 (``runs/signoff/``)
      - ``sdc``, ``constrained``, ``exceptions``, ``clocks`` and
        ``crossings`` pass at every level, the reset entry included
    * - ``scripts/check_targets.py``

@@ -79,10 +79,11 @@ On run 90 the worst setup ends are ring inputs from the east edge
 inputs (-8.5 ps), the crossbar (-6.4 ps), a tracker's done flag from
 bank 3 (-5.9 ps) and ``core2_ready`` into the directory (-3.9 ps). The
 worst hold end is ring_w_in_flit[618] at FF, -15.0 ps: the same input
-registers are clocked 63 ps after the reference there. The reference
-register's clock scales with the corner more than the long clock wires to
-the east edge do, so these registers lose setup at SS and hold at FF. This
-was not mended.
+registers are clocked 63 ps after the reference there. Their arrival
+moves less between the corners than the reference register's (575.5
+against 647.4 ps at SS, 425.9 against 363.1 ps at FF), so they lose setup
+at SS and hold at FF. The cause in the tree was not traced, and this was
+not mended.
 
 Sign-off on run 90 read -30.3 ps at SS on ``ack_w_in_slot[37]``, whose
 slot register stood beside the trackers behind two buffers of 68 and 61 ps.
@@ -98,7 +99,7 @@ Bank runs
 Run  Change                                                      Setup      Hold
 ===  ==========================================================  =========  =========
 79   new RTL                                                     -14.7 ps   +3.9 ps
-82   input register fenced beside the request pins               global route failed
+82   input register fenced beside the request pins               no route   no route
 83   third ECO round                                             -1.8 ps    +8.2 ps
 87   83, ``inj_arm`` budgeted at 300 ps (resynthesized)          -13.9 ps   +6.4 ps
 88   83, injection gate's registers aimed at the mean            -1.8 ps    +8.2 ps
@@ -118,6 +119,45 @@ sign-off's slack and electrical checks passed on it: setup +0.6 ps and
 hold +6.9 ps (``inj_bit0[2]`` into ``inject_tag_flip[0]`` and
 ``in_set[6]`` are the next ends).
 
+Sign-off on run 90
+------------------
+
+====================  ============================  ===============================
+Level                 Verdict                       Timing at SS and FF
+====================  ============================  ===============================
+``ifr_bank``          SIGNOFF PASS, 28 checks       setup +0.6 ps, hold +6.9 ps
+``ifr_dir``           SIGNOFF PASS, 28 checks       setup +5.4 ps, hold +4.9 ps
+``canterbury_ifr``    SIGNOFF FAIL, 25 checks pass  setup -30.3 ps, hold -17.2 ps
+====================  ============================  ===============================
+
+The bank's first whole run failed its record check alone: its cell area
+read 7,429.1 against the 7,602.6 um2 of run 74, 2.3% off. The placement
+check's figures were recorded again (``--only placement --record``) and
+the second whole run passed.
+
+The top's run started before the partitions' runs had ended, so its levels
+check found no run of their own on their GDS. It was read against the
+pending list of commit d4366d8: the setup misses had no row and failed, and
+the static drop passed (VDD 1.62%, VSS 1.67%), so the ir check failed on
+the stale VDD row, which is now removed. Its faults check could not plant
+``ack_txn_only``, whose patch still named the candidate logic of the
+16-entry merge; the patch is written anew, and with it the bench fails in
+9 of its 11 runs. The record check failed on six figures that the change
+moved (setup slack, cell area, synthesized cells, timed ends, wire length,
+and power, which run 74's record gave as 626.8 mW against 90.3 mW now).
+Electrical is open on 53 slews, all of them first cells of input nets
+across the banks; the eight of run 74 in the rows above the keep-out are
+gone with the rows.
+
+The netlist checks (``make verify``) pass at every level on run 90. The
+top's scan flush failed once, on a simulator build error in a precompiled
+header of the directory's block under the parallel build, and passed when
+run again alone. The own checks: SLVT share 7.6%, 13.5% and 15.8% (10.6%
+for the whole block, 308,221 cells), latency 14 cycles, the directory's
+clock arrival passes, the bank's misses on 6 registers by at most 0.1 ps
+over 15 ps, the top's on 30; the drop split misses at every level
+(``signoff/pending``).
+
 Flat timing
 -----------
 
@@ -127,6 +167,8 @@ functional mode, and hold -38.1 ps at FF (``runs/flat_timing.txt``).
 Not run
 -------
 
-The whole builds of runs 80 to 90 started from copies of earlier runs'
-partition folders where the partitions' inputs were unchanged; run 90's
-files equal commit 3b3708d in every folder that the build reads.
+The builds of runs 80 to 91 started from copies of earlier runs' folders
+where a level's inputs were unchanged, and the stamps of content then
+skipped those stages; run 90's files equal commit 3b3708d in every folder
+that the build reads. No build of that commit from an empty folder was run
+in one go, and CI has not run on these commits.
