@@ -14,6 +14,10 @@ PNR_THREADS_canterbury_ifr ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# OpenROAD, whose OpenRCX extracts the routed wires that an ECO reads where a
+# level asks for it (flow/scripts/rcx.tcl)
+RCX ?= openroad -threads 4 -no_splash -no_init -exit
+
 include tools/tools.mk
 
 LEVELS := ifr_bank ifr_dir canterbury_ifr
@@ -46,9 +50,9 @@ PDN_SCRIPTS := flow/scripts/pdn.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan.tcl $(PNR_HOOKS)/place_settings.tcl $(PNR_HOOKS)/place.tcl
 ABSTRACT_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/abstract_timing.tcl
 CTS_SCRIPTS := flow/scripts/cts.tcl $(PNR_HOOKS)/cts.tcl
-GRT_SCRIPTS := flow/scripts/global_route.tcl
+GRT_SCRIPTS := flow/scripts/global_route.tcl $(PNR_HOOKS)/route_settings.tcl
 DRT_SCRIPTS := flow/scripts/detail_route.tcl
-ECO_SCRIPTS := flow/scripts/eco.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/rcx.tcl $(PNR_HOOKS)/route_settings.tcl
 FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/macro_vias.tcl flow/gds.py
 
 .PHONY: all synth plan place abstract images check cells bench model route flat signoff power-sources FORCE
@@ -153,7 +157,7 @@ $$(B_$(1))/6_eco.sha: $$(B_$(1))/5_2_route.odb FORCE
 
 $$(B_$(1))/6_eco.odb: $$(B_$(1))/6_eco.sha
 	@echo "eco: $(1)"
-	$$(call pnr,$(1),eco,IN_DB=$$(B_$(1))/5_2_route.odb SDC=$$(SDC_$(1)) CORNERS="SS FF")
+	$$(call pnr,$(1),eco,IN_DB=$$(B_$(1))/5_2_route.odb SDC=$$(SDC_$(1)) CORNERS="SS FF" RCX="$(RCX)")
 
 # Fillers, the final views and the GDS merge
 $$(B_$(1))/final.sha: $$(B_$(1))/6_eco.odb $$(foreach p,$$(if $$(filter canterbury_ifr,$(1)),$(PARTITIONS)),$(BUILD)/$$(p)/final.gds) FORCE

@@ -27,17 +27,20 @@ set eco_trim_hold_buffers 1
 # appeared only once the first round's routes were in (run 59).
 set eco_trim_again 1
 
-# Sign-off times the inputs whose wires cross a bank on M6 from the edge
-# pins slower than the ECO's own timer: the drive cell's delay into 40 to
-# 46 fF of wire reads 92.9 to 103.2 ps there, and 38.4 to 42.3 ps in the
-# flow, on extractions within 5% of each other. On run 60 ring_e_in_flit[250]
-# read -38.9 ps in sign-off and -10.6 ps in the flow; on run 61, with these
-# inputs timed 30 ps over budget in the ECO, ring_w_in_flit[597] read
-# -11.9 ps in sign-off and +27.3 ps in the flow. The ECO times the ring, ack
-# and strap inputs with 45 ps more of input delay than the specification's
-# 330 ps, so that its hold buffer trim and setup repair reach them. The
-# final report reads the constraints as written.
-set eco_input_margin 45
+# The ECO reads OpenRCX's extraction of its routes, as sign-off's timer
+# does. The layout tool's own extraction spreads a long wire over many small
+# resistors where OpenRCX keeps it whole with its load at the ends, and the
+# ECO read the inputs whose wires cross a bank 30 to 40 ps faster than
+# sign-off: on run 90, port and first buffer of ack_w_in_slot[37] took
+# 133.4 ps on the ECO's extraction and 162.6 ps on sign-off's.
+set eco_extractor rcx
+
+# The ring, ack and strap inputs are timed with 10 ps more of input delay than
+# the specification's 330 ps. The ECO times both corners in one session, where
+# the budgets count from the register nearest the mean at both, and sign-off
+# from the register nearest the mean at each corner alone (4.6 ps later at SS
+# on run 90). The final report reads the constraints as written.
+set eco_input_margin 10
 set_input_delay {*}$clk_mean -max [expr {330 + $eco_input_margin}] [concat $ring_inputs $ack_inputs $static_inputs]
 puts "eco: ring, ack and strap inputs timed with $eco_input_margin ps over their budget"
 

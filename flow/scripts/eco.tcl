@@ -15,10 +15,37 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
 }
+run_hook route_settings
 
-# Extract the routed wires and hand them to the timer
+# Extract the routed wires and hand them to the timer. A level that names
+# eco_extractor rcx has OpenRCX extract them from a DEF (flow/scripts/rcx.tcl),
+# as sign-off's timer reads them; the command is RCX of the Makefile.
 proc extract_wires {spef} {
-    global platform_dir
+    global platform_dir eco_extractor tech_lef cell_lefs macros partitions views_dir rc_script
+    if {[info exists eco_extractor] && $eco_extractor eq "rcx"} {
+        set def [file rootname $spef].def
+        write_def $def
+        set lefs [concat [list $tech_lef] $cell_lefs [macro_lefs $macros]]
+        foreach partition $partitions {
+            lappend lefs $::env(BUILD_ROOT)/$partition/$views_dir/$partition.lef
+        }
+        set ::env(RCX_LEFS) $lefs
+        set ::env(RCX_DEF) $def
+        set ::env(RCX_RULES) $platform_dir/rcx_patterns.rules
+        set ::env(RCX_RC) $rc_script
+        set ::env(RCX_SPEF) $spef
+        set log [file rootname $spef].log
+        if {[catch {exec {*}$::env(RCX) $::env(FLOW_DIR)/scripts/rcx.tcl > $log 2>@1} message]} {
+            error "eco: extraction failed, see $log: $message"
+        }
+        if {![file exists $spef] || [catch {exec grep -q {^rcx: wrote} $log}]} {
+            error "eco: extraction wrote no $spef, see $log"
+        }
+        file delete $def
+        read_spef $spef
+        puts "eco: read OpenRCX's extraction, $spef"
+        return
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef

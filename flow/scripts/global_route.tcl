@@ -18,6 +18,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+run_hook route_settings
 puts "grt: global route on $min_layer to $max_layer"
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
