@@ -44,11 +44,11 @@ proc extract_wires {spef} {
         file delete $def
         read_spef $spef
         puts "eco: read OpenRCX's extraction, $spef"
-        return
+    } else {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
     }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
 }
 extract_wires $out/reports/eco_before.spef
 puts "eco: routed timing before the ECO"
@@ -145,10 +145,9 @@ proc exact_pin {inst_name pin_name} {
     get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name
 }
 
-# A second round mends hold alone where the routes of the first left it
-# missing (-1.4 ps at FF on a bank input that the first round's repair had
-# padded to +7.9 ps on its estimate, run 48).
-# A level may ask for more rounds (eco_rounds).
+# A second round mends hold alone where the routes of the first leave it
+# missing, since the first round's repair pads on wires that it then routes
+# again. A level may ask for more rounds (eco_rounds).
 if {![info exists eco_rounds]} {
     set eco_rounds 2
 }
@@ -184,9 +183,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
         # Take hold buffers off the paths that miss setup where hold keeps room
         # without them. Hold repair pads on the tree stage's estimate, and on routed
-        # wires some of that padding costs setup alone (three buffers, 98 ps at SS,
-        # on an input that missed by 0.2 ps on the routed directory with 35.7 ps of
-        # hold slack at FF, run 31). A level asks for this (eco_trim_hold_buffers).
+        # wires some of that padding costs setup alone. A level asks for this
+        # (eco_trim_hold_buffers).
         trim_hold_buffers
 
         # Repair slew on the nets near its limit alone, where a level asks
@@ -225,9 +223,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             report_wns -digits 1
         }
 
-        # Mend the ends that miss, and pad no others: padding every end
-        # under the margin again took 1,515 more buffers and setup from
-        # +0.1 to -16.1 ps on the bank (scratch ECO of run 48). A level may
+        # Mend the ends that miss, and pad no others, since padding every
+        # end under the margin again costs setup on the bank. A level may
         # let this repair take setup slack that its own margins hold back
         # (eco_hold_allow_setup).
         set hold_options {}
@@ -287,9 +284,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     for {set run 2} {$violations && $run <= 4} {incr run} {
-        # From the third run, route the nets of the markers afresh. A via at a
-        # ring pin on the west edge kept its cut spacing fault through four runs
-        # of the ECO on the routed top (run 45).
+        # From the third run, route the nets of the markers afresh, since a
+        # via at a ring pin can keep its cut spacing fault through every pass.
         # The fourth also takes the nets of the ports within 1 um of a marker.
         if {$run >= 3} {
             set handle [open $reports/eco_violations.rpt]
@@ -423,6 +419,96 @@ if {[info exists eco_fast_vt_swap] && $eco_fast_vt_swap && [sta::worst_slack_cmd
     report_worst_slack -min -digits 1
     write_db $out/6_eco.odb
     extract_wires $out/reports/eco_after.spef
+}
+
+# Move the cells of input port paths that miss setup, or keep less than
+# eco_port_setup ps, to the fastest threshold of their footprint, where a
+# level asks for it: the capture register first, then the path's other cells
+# from the register back to the port, until the path keeps the margin. A swap
+# stands only where the register's input and the cell's outputs keep
+# eco_port_hold ps of hold with the scan enable free, and is undone
+# otherwise. The constraints are read afresh as written first: the reference
+# register of the port budgets is chosen when they are read, and the ECO's
+# changes move the mean. Each cell keeps its place and its wires.
+proc hold_kept {cell data margin} {
+    if {[get_property $data slack_min] < $margin} {
+        return 0
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $output slack_min] < $margin} {
+            return 0
+        }
+    }
+    return 1
+}
+if {[info exists eco_port_setup]} {
+    read_sdc $::env(SDC)
+    set swapped 0
+    set tried {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        # Each path's pins from its end back to its start, the port
+        set ends {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_port_setup] {
+            set start [get_property $end startpoint]
+            set finish [get_property $end endpoint]
+            if {![$start is_top_level_port] || [$finish is_top_level_port]} {
+                continue
+            }
+            set pins {}
+            foreach pin [[$end path] pins] {
+                if {$pin eq $start} {
+                    break
+                }
+                lappend pins $pin
+            }
+            lappend ends $pins
+        }
+        set count 0
+        foreach pins $ends {
+            set data [lindex $pins 0]
+            set cells {}
+            foreach pin $pins {
+                set cell [$pin instance]
+                if {[lsearch -exact $cells $cell] < 0} {
+                    lappend cells $cell
+                }
+            }
+            foreach cell $cells {
+                if {[get_property $data slack_max] >= $eco_port_setup} {
+                    break
+                }
+                set name [get_full_name $cell]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [dict exists $tried $name] || [$inst isDoNotTouch]} {
+                    continue
+                }
+                dict set tried $name 1
+                set old [[$inst getMaster] getName]
+                set master [fast_master $old]
+                if {$master eq ""} {
+                    continue
+                }
+                replace_cell $cell [$master getName]
+                unset_case_analysis [get_ports scan_en]
+                set kept [hold_kept $cell $data $eco_port_hold]
+                set_case_analysis 0 [get_ports scan_en]
+                if {$kept} {
+                    incr count
+                } else {
+                    replace_cell $cell $old
+                }
+            }
+        }
+        puts "eco: pass $pass moved $count cells of [llength $ends] input paths short of setup to the fastest threshold"
+        incr swapped $count
+        if {!$count} {
+            break
+        }
+    }
+    if {$swapped} {
+        write_db $out/6_eco.odb
+        extract_wires $out/reports/eco_after.spef
+    }
 }
 
 # Report the limits with the scan enable free, then routed timing at both corners

@@ -1,12 +1,9 @@
 # Extraction of a routed level's DEF by OpenRCX in OpenROAD
 #
 # The layout tool's own extractor spreads a long straight wire over resistors
-# of at most 50 ohm, and OpenRCX keeps it as one resistor with its capacitance
-# at the ends. Sign-off's timer reads OpenRCX's result: on run 90 an input's
-# 170 um wire across a bank read 2.05 kohm in one piece there, and its port
-# and first buffer took 162.6 ps at SS against 133.4 ps on the layout tool's
-# extraction of the same routes. The ECO reads this file instead, so that it
-# mends what sign-off reads.
+# of at most 50 ohm, and OpenRCX keeps it as one resistor with its load at
+# its ends, which reads slower. Sign-off's timer reads OpenRCX's extraction,
+# so an ECO that reads this file mends what sign-off reads.
 #
 # Environment: RCX_LEFS (technology LEF first), RCX_DEF, RCX_RULES, RCX_RC
 # (the platform's resistance settings, whose via lines give each cut layer's
