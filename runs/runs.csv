@@ -105,3 +105,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 89,ifr_bank,final,-1.1,-1.1,8.2,not recorded,0,21633,2026-12-24-ack-tracker.rst
 90,canterbury_ifr,final,-11.4,-45.0,-15.0,not recorded,0,186362,2026-12-24-ack-tracker.rst
 91,canterbury_ifr,final,-47.0,-705.8,-1.0,not recorded,0,186411,2026-12-24-ack-tracker.rst
+92,canterbury_ifr,grt,-316.9,-96831.8,-17.6,failed after repair (GRT-0232),not run,not recorded,2026-12-24-port-wires.rst
+93,canterbury_ifr,final,-21.4,-313.9,-0.5,not recorded,0,not recorded,2026-12-24-port-wires.rst
+94,canterbury_ifr,final,-23.6,-199.8,-11.3,not recorded,0,186386,2026-12-24-port-wires.rst
+95,canterbury_ifr,final,-5.3,-55.1,-4.2,16,0,186476,2026-12-24-port-wires.rst
+96,canterbury_ifr,final,-85.3,-193.8,-2.3,16,0,not recorded,2026-12-24-port-wires.rst
+97,canterbury_ifr,final,-3.4,-5.6,-4.2,16,0,186476,2026-12-24-port-wires.rst
+98,canterbury_ifr,final,-5.3,-55.1,-4.2,16,0,186476,2026-12-24-port-wires.rst
+99,canterbury_ifr,final,-98.2,-195.3,-10.1,16,0,186466,2026-12-24-port-wires.rst
+100,canterbury_ifr,final,0.0,0.0,-4.2,16,0,186476,2026-12-24-port-wires.rst
