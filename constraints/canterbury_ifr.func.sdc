@@ -109,7 +109,7 @@ set_false_path -setup -to [get_ports scan_out*]
 # Reset pins
 # rst_n and preset_n reach only the first stage of their synchronizers while test_mode is 0. They get the budget of any
 # other port against the clock of their synchronizer, as in the shift mode, where the tester drives them against the
-# clocks. Their hold is then repaired in the flow, which reads this mode alone (-50.3 ps on rst_n in shift, run 43).
+# clocks. Their hold is then repaired in the flow, which reads this mode alone, and rst_n would otherwise miss hold in shift.
 set_input_delay {*}$clk_mean -max 330 [get_ports rst_n]
 set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
 set_input_delay {*}$pclk_mean -max 330 [get_ports preset_n]

@@ -98,9 +98,9 @@ puts "floorplan: keep-out [join $keepout { }] um, $cut rows cut"
 
 # Rows between the keep-out and the directory
 # The four rows between the keep-out's north edge and the directory are
-# crossed by no strap below M7, and their cells' wires were routed round over
-# the directory. On run 74 they held eight of the top's slew misses and its
-# worst VDD drop, so they are cut above the keep-out's width.
+# crossed by no strap below M7, and their cells' wires are routed round over
+# the directory, so that cells there miss the slew limit and see the top's
+# worst VDD drop. They are cut above the keep-out's width.
 lassign $keepout keepout_low keepout_bottom keepout_high keepout_top
 set cut [cut_rows [list $keepout_low $keepout_top $keepout_high $dir_y]]
 puts "floorplan: $cut rows cut between the keep-out and the directory"
@@ -118,17 +118,15 @@ puts "floorplan: $cut rows cut between the keep-out and the directory"
 # since 450 ps of credit logic feeds them.
 #
 # Ring and ack pins and the ring fences stay below the keep-out. With the
-# westbound span level with it, the westbound bus and the crossbar's registers
-# for the east banks had to pass the 6.8 um between the keep-out and the
-# directory: 17,995 gcell edges of overflow after repair (run 29), and -433 ps
-# on global-route wires from a crossbar register left of the keep-out whose
-# QN drove 61 fF to bank 3's pins (run 35). Each crossbar register toward a
-# bank is fenced, above the keep-out's lower edge, on the side of its bank's
-# pins: those of the east banks right of the keep-out. Placed so, global
-# route left 27 tracks of overflow and -133 ps before repair (run 34). The
+# westbound span level with it, the westbound bus and the crossbar's
+# registers for the east banks would share the 6.8 um between the keep-out
+# and the directory, which overflows global routing. Each crossbar register
+# toward a bank is fenced, above the keep-out's lower edge, on the side of
+# its bank's pins: those of the east banks right of the keep-out, so that no
+# register left of the keep-out drives a long wire to bank 3's pins. The
 # crossbar's registers toward the directory's halves go the same way, since
 # half 0's pins lie at its west end and half 1's at its east end, right of
-# the keep-out (-170.2 ps into an unfenced half 1 register, run 34).
+# the keep-out.
 set region_left [expr {$bank_width + $side_channel}]
 set region_right [expr {$die_width - $bank_width - $side_channel}]
 set region_top [expr {$dir_y - $side_channel}]

@@ -13,7 +13,7 @@ set strap_offset 4.0
 # obstruct M1 to M5, so these stop at their edges. The supply pins are the M9
 # straps, where the bumps land. The M5 straps are 0.216 um wide, for more via
 # cuts down to the rails: with 0.12 um the cells at the keep-out's south edge
-# dropped 14.9 mV, 2.1% of the supply (run 62).
+# drop some 2% of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -9,10 +9,10 @@ read_db $::env(IN_DB)
 set lef $out/$::env(LEVEL).lef
 write_abstract_lef -bloat_occupied_layers $lef
 
-# Clip the obstructions to the die. They stood 0.023 um past its south and
-# north edges, under the pins there, so that every top wire to the
-# directory's south pins touched them: 146 of the 187 router violations of
-# the first routed top (run 36) were such shorts.
+# Clip the obstructions to the die. Written as they come, they stand
+# 0.023 um past its south and north edges, under the pins there, so that
+# every top wire to the directory's south pins touches them and the top's
+# router reads each as a short.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -22,8 +22,9 @@ set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 # Keep the supply pins on the top layer alone, where the top's grid meets
 # them, and turn their shapes below into obstructions. The standard cell
 # rails on M1 and M2, as pins of a block with none of its vias, took each
-# partition's current through the rails alone in the top's drop analysis:
-# 62.5 mV at a bank of 100 mW, and 8.9 mV with the rails left out (run 52).
+# partition's current through the rails alone in the top's drop analysis,
+# which then read some seven times the drop that it reads with the rails
+# left out.
 set handle [open $lef]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -70,9 +71,9 @@ puts "abstract: supply pin shapes below $max_layer made obstructions on [join [d
 # Cut each supply strap on the top layer into pin shapes of about one
 # pitch of the top's M6 straps. The top's drop analysis feeds a block's
 # current in at the middle of each of its pin shapes: with straps the
-# partition's full height, a bank's 100 mW entered at one row of M5 to M6
-# vias across its middle, 76 mV below the supply (run 60); with shapes cut
-# so, the same analysis read about 10 mV there.
+# partition's full height, a bank's 100 mW would enter at one row of M5 to
+# M6 vias across its middle, far below the supply, where shapes cut so
+# spread it over the whole strap.
 set segment_um 10.8
 set cut {}
 set pieces 0

@@ -146,9 +146,9 @@ report_clock_skew -digits 1
 # Drive each partition's clock pin early by its stated insertion delay, the
 # mean arrival at its registers, against the mean arrival at this level's own
 # registers. The tree builder balances a partition's latest register (the
-# max_clock_tree_path of its views), which left the partitions' registers 64
-# to 88 ps ahead of the top's registers that face them (run 38, own clock
-# check). Buffers in series before the clock pin make up the difference.
+# max_clock_tree_path of its views), which leaves the partitions' registers
+# well ahead of the top's registers that face them. Buffers in series before
+# the clock pin make up the difference.
 proc nominal_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set sum 0.0

@@ -13,8 +13,8 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $reports/drt_violations.rpt -droute_end_iter $drt_iterations -verbose 1
 
 # Count what is left, and route once more where violations remain. On the
-# top, six via spacing faults at the ring pins on the die's west edge were
-# left after the first run's last pass and cleared by a second run (run 41).
+# top, via spacing faults at the ring pins on the die's west edge can be
+# left after the first run's last pass, and a second run clears them.
 set violations [detailed_route_num_drvs]
 puts "drt: $violations router violations"
 set block [ord::get_db_block]

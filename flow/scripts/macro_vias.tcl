@@ -3,9 +3,9 @@
 # The SRAMs' supply stripes on M4 begin 24 nm beside their signal pins on the
 # same layer. Where an M5 strap of the grid crosses a stripe at that end, the
 # grid's via lands with its M4 enclosure 32 nm from the pin and from the
-# router's wire on it, under the 40 nm that rule M4.S.2 asks (8 markers in
-# the routed top's drc check, runs 50 to 60, all beside u_tag1.u_ram of a
-# bank). Such vias are taken out of the routed level. The stripe keeps the
+# router's wire on it, under the 40 nm that rule M4.S.2 asks, as beside
+# u_tag1.u_ram of a bank. Such vias are taken out of the routed level. The
+# stripe keeps the
 # vias of the other straps that cross it, and no signal wire moves.
 proc remove_macro_edge_vias {macros spacing_um} {
     set block [ord::get_db_block]
