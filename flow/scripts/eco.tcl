@@ -145,94 +145,11 @@ proc exact_pin {inst_name pin_name} {
     get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name
 }
 
-# A second round mends hold alone where the routes of the first leave it
-# missing, since the first round's repair pads on wires that it then routes
-# again. A level may ask for more rounds (eco_rounds).
-if {![info exists eco_rounds]} {
-    set eco_rounds 2
-}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {$round > 1} {
-        set trim_again [expr {[info exists eco_trim_again] && $eco_trim_again && [sta::worst_slack_cmd max] < 0}]
-        set setup_again [expr {[info exists eco_setup_again_sequence] && [sta::worst_slack_cmd max] < 0}]
-        if {[sta::worst_slack_cmd min] >= 0 && !$trim_again && !$setup_again} {
-            break
-        }
-        puts "eco: round $round, hold again"
-    }
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set pins_before {}
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-    global_route -start_incremental
-
-    if {$round == 1} {
-        # Repair slew and capacitance with the scan enable free. Its case analysis
-        # hides the enable tree from repair, and sign-off checks that tree's slews
-        # in both modes (412 ps against 320 on the routed directory). A level may
-        # leave this repair to the stages before detailed routing (eco_repair_design).
-        if {![info exists eco_repair_design] || $eco_repair_design} {
-            unset_case_analysis [get_ports scan_en]
-            repair_design
-            read_sdc $::env(SDC)
-        }
-
-        # Take hold buffers off the paths that miss setup where hold keeps room
-        # without them. Hold repair pads on the tree stage's estimate, and on routed
-        # wires some of that padding costs setup alone. A level asks for this
-        # (eco_trim_hold_buffers).
-        trim_hold_buffers
-
-        # Repair slew on the nets near its limit alone, where a level asks
-        # for it (eco_slew_margin, in percent of the limit)
-        if {[info exists eco_slew_margin]} {
-            repair_slew_nets $eco_slew_limit $eco_slew_margin
-        }
-
-        # Repair setup and hold where they miss. A level may leave setup to the
-        # stages before detailed routing (eco_repair_setup).
-        if {![info exists eco_repair_setup]} {
-            set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
-        }
-        if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
-            set setup_options {}
-            if {[info exists eco_setup_sequence]} {
-                lappend setup_options -sequence $eco_setup_sequence
-            }
-            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_options
-        }
-        if {[sta::worst_slack_cmd min] < 0} {
-            repair_timing -hold -hold_margin $eco_hold_margin
-        }
-    } else {
-        # Trim hold buffers again on the paths that the first round's routes
-        # left missing setup, where a level asks for it (eco_trim_again)
-        if {$trim_again} {
-            trim_hold_buffers
-        }
-
-        # Mend setup again where the first round's routes left it missing,
-        # by the moves that a level names (eco_setup_again_sequence)
-        if {$setup_again} {
-            puts "eco: round $round, setup again by $eco_setup_again_sequence"
-            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $eco_setup_again_sequence
-            report_wns -digits 1
-        }
-
-        # Mend the ends that miss, and pad no others, since padding every
-        # end under the margin again costs setup on the bank. A level may
-        # let this repair take setup slack that its own margins hold back
-        # (eco_hold_allow_setup).
-        set hold_options {}
-        if {[info exists eco_hold_allow_setup] && $eco_hold_allow_setup} {
-            lappend hold_options -allow_setup_violations
-        }
-        repair_timing -hold -hold_margin 1 {*}$hold_options
-    }
+# Legalize the new and resized cells with the others locked, route again
+# the nets whose cells or pins changed since the records were taken, save
+# the database and extract it
+proc route_changes {before pins_before} {
+    global block out reports min_layer max_layer drt_iterations
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -337,6 +254,230 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         error "eco: $violations router violations left"
     }
     extract_wires $out/reports/eco_after.spef
+}
+
+# A second round mends hold alone where the routes of the first leave it
+# missing, since the first round's repair pads on wires that it then routes
+# again. A level may ask for more rounds (eco_rounds).
+if {![info exists eco_rounds]} {
+    set eco_rounds 2
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} {
+        set trim_again [expr {[info exists eco_trim_again] && $eco_trim_again && [sta::worst_slack_cmd max] < 0}]
+        set setup_again [expr {[info exists eco_setup_again_sequence] && [sta::worst_slack_cmd max] < 0}]
+        if {[sta::worst_slack_cmd min] >= 0 && !$trim_again && !$setup_again} {
+            break
+        }
+        puts "eco: round $round, hold again"
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+
+    if {$round == 1} {
+        # Repair slew and capacitance with the scan enable free. Its case analysis
+        # hides the enable tree from repair, and sign-off checks that tree's slews
+        # in both modes (412 ps against 320 on the routed directory). A level may
+        # leave this repair to the stages before detailed routing (eco_repair_design).
+        if {![info exists eco_repair_design] || $eco_repair_design} {
+            unset_case_analysis [get_ports scan_en]
+            repair_design
+            read_sdc $::env(SDC)
+        }
+
+        # Take hold buffers off the paths that miss setup where hold keeps room
+        # without them. Hold repair pads on the tree stage's estimate, and on routed
+        # wires some of that padding costs setup alone. A level asks for this
+        # (eco_trim_hold_buffers).
+        trim_hold_buffers
+
+        # Repair slew on the nets near its limit alone, where a level asks
+        # for it (eco_slew_margin, in percent of the limit)
+        if {[info exists eco_slew_margin]} {
+            repair_slew_nets $eco_slew_limit $eco_slew_margin
+        }
+
+        # Repair setup and hold where they miss. A level may leave setup to the
+        # stages before detailed routing (eco_repair_setup).
+        if {![info exists eco_repair_setup]} {
+            set eco_repair_setup [expr {![info exists repair_setup] || $repair_setup}]
+        }
+        if {$eco_repair_setup && [sta::worst_slack_cmd max] < 0} {
+            set setup_options {}
+            if {[info exists eco_setup_sequence]} {
+                lappend setup_options -sequence $eco_setup_sequence
+            }
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_options
+        }
+        if {[sta::worst_slack_cmd min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin
+        }
+    } else {
+        # Trim hold buffers again on the paths that the first round's routes
+        # left missing setup, where a level asks for it (eco_trim_again)
+        if {$trim_again} {
+            trim_hold_buffers
+        }
+
+        # Mend setup again where the first round's routes left it missing,
+        # by the moves that a level names (eco_setup_again_sequence)
+        if {$setup_again} {
+            puts "eco: round $round, setup again by $eco_setup_again_sequence"
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $eco_setup_again_sequence
+            report_wns -digits 1
+        }
+
+        # Mend the ends that miss, and pad no others, since padding every
+        # end under the margin again costs setup on the bank. A level may
+        # let this repair take setup slack that its own margins hold back
+        # (eco_hold_allow_setup).
+        set hold_options {}
+        if {[info exists eco_hold_allow_setup] && $eco_hold_allow_setup} {
+            lappend hold_options -allow_setup_violations
+        }
+        repair_timing -hold -hold_margin 1 {*}$hold_options
+    }
+    route_changes $before $pins_before
+}
+
+# Balance the hold of the input port paths against their setup, where a
+# level asks for this (eco_port_hold_pad) and names the ports
+# (eco_port_hold_ports), on the constraints read afresh as written, so that
+# the budgets count from the reference register that the routed tree gives.
+# First, on the paths from those ports that keep less than eco_port_setup ps
+# of setup, hold buffers come out where the path keeps eco_port_hold_pad ps
+# of hold without them. Then each path that keeps less than eco_port_hold_pad
+# ps of hold gets buffers of the cell eco_port_hold_cell in series before its
+# capture register, one at a time, while it keeps eco_port_setup ps of setup;
+# a buffer that would take it below that comes out again. The new cells are
+# legalized, the changed nets routed and the whole extracted again. The
+# router moves some neighbouring port wires too, so the step runs twice, and
+# then the constraints are read again with the level's own ECO settings for
+# the threshold swaps that follow, which mend the setup that the new routes
+# cost.
+proc remove_pad {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+proc balance_port_hold {step} {
+    global block eco_port_hold_pad eco_port_hold_ports eco_port_hold_cell eco_port_setup
+    read_sdc $::env(SDC)
+    set pad_ports [get_ports $eco_port_hold_ports]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+
+    # Hold buffers off the port paths short of setup
+    set trimmed 0
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set candidates {}
+        foreach end [find_timing_paths -from $pad_ports -path_delay max -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $eco_port_setup] {
+            foreach pin [[$end path] pins] {
+                if {[regexp {^(hold\d+|porthold_\d+_\d+)/Y$} [get_full_name $pin] -> inst]} {
+                    lappend candidates $inst
+                    break
+                }
+            }
+        }
+        set removed 0
+        foreach inst [lsort -unique $candidates] {
+            set output [get_pins -quiet $inst/Y]
+            if {$output eq ""} {
+                continue
+            }
+            set delay [expr {[pin_min_arrival $output] - [pin_min_arrival [get_pins $inst/A]]}]
+            if {[get_property $output slack_min] - $delay >= $eco_port_hold_pad} {
+                remove_buffers $inst
+                incr removed
+            }
+        }
+        incr trimmed $removed
+        if {!$removed} {
+            break
+        }
+    }
+
+    # Hold buffers onto the port paths short of hold
+    set dbu [$block getDefUnits]
+    set padded 0
+    set full {}
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set count 0
+        set ends [find_timing_paths -from $pad_ports -path_delay min -group_path_count 10000 \
+            -endpoint_path_count 1 -slack_max $eco_port_hold_pad]
+        foreach end $ends {
+            set data [get_property $end endpoint]
+            if {[$data is_top_level_port]} {
+                continue
+            }
+            set data_name [get_full_name $data]
+            if {[dict exists $full $data_name]} {
+                continue
+            }
+            set cell [$data instance]
+            set inst [$block findInst [get_full_name $cell]]
+            lassign [$inst getLocation] x y
+            set name porthold_${step}_$padded
+            insert_buffer -buffer_cell $eco_port_hold_cell -load_pins [list $data_name] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            set pin_name [lindex [split $data_name /] end]
+            set data [exact_pin [$inst getName] $pin_name]
+            if {[get_property $data slack_max] < $eco_port_setup} {
+                foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        remove_pad [$iterm getInst]
+                    }
+                }
+                dict set full $data_name 1
+            } else {
+                incr padded
+                incr count
+            }
+        }
+        if {!$count} {
+            break
+        }
+    }
+    puts "eco: port hold step $step took $trimmed hold buffers off port paths short of setup and put $padded on\
+        those under $eco_port_hold_pad ps of hold, [dict size $full] of them at their setup margin"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    if {$trimmed || $padded} {
+        route_changes $before $pins_before
+    } else {
+        global_route -end_incremental
+    }
+}
+if {[info exists eco_port_hold_pad]} {
+    balance_port_hold 1
+    balance_port_hold 2
+    read_sdc $::env(SDC)
+    source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
 }
 
 # Swap the cells on the paths that still miss setup, registers too, to the
