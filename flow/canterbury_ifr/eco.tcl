@@ -70,3 +70,17 @@ set eco_fast_vt_port_hold 25
 # time at SS where the SLVT one takes 22 ps.
 set eco_port_setup 5
 set eco_port_hold 5
+
+# After the rounds, the ring and ack input paths that keep less than 25 ps
+# of hold get buffers before their capture registers while they keep
+# eco_port_setup ps of setup, and those short of setup lose hold buffers
+# where 25 ps of hold stays. The flat timing of both levels reads these
+# paths' hold 20 ps and more below this level's own timing: its budgets
+# count from the mean over both levels' registers, which the partitions'
+# registers take below the mean of this level's own, and it reads the
+# layout tool's extraction, which differs from OpenRCX's on these wires and
+# on the clocks of their registers. Of the buffers tried, an SLVT BUFx2
+# costs the least setup at SS for its hold at FF, about 1.7 times.
+set eco_port_hold_pad 25
+set eco_port_hold_ports {ring_* ack_*}
+set eco_port_hold_cell BUFx2_ASAP7_75t_SL
