@@ -272,7 +272,14 @@ tree builder balances a partition's latest register (the
 ``max_clock_tree_path`` of its views) rather than its mean, which left the
 partitions' registers 64 to 88 ps ahead of the top's (run 38); after the tree,
 delay buffers before each partition's ``clk`` pin bring the partition's mean
-to the mean of the top's registers.
+to the mean of the top's registers. Each pin aims after the tree stage's
+mean, 18 ps for the banks and 24 ps for the directory, since routing adds
+more to the top's registers than to the partitions' pins; routed (run 107),
+the partitions' registers stand 2 to 17 ps before the top's mean at every
+corner. The flat timing of both levels, whose port budgets count from the
+mean over both, still reads the top's inputs 20 ps and more worse in hold
+than the top's own timing does, so the top's ECO balances its ring and ack
+inputs to 25 ps of hold.
 SRAM clock pins are taken off the tree builder's macro tree, and each SRAM
 gets its own copy of the nearest ungated register leaf buffer, driven from
 that buffer's input and placed beside the SRAM's clock pin, so that the SRAM

@@ -114,3 +114,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 98,canterbury_ifr,final,-5.3,-55.1,-4.2,16,0,186476,2026-12-24-port-wires.rst
 99,canterbury_ifr,final,-98.2,-195.3,-10.1,16,0,186466,2026-12-24-port-wires.rst
 100,canterbury_ifr,final,0.0,0.0,-4.2,16,0,186476,2026-12-24-port-wires.rst
+101,canterbury_ifr,final,0.0,0.0,-4.2,16,0,186476,2026-12-24-partition-clocks.rst
+102,canterbury_ifr,final,-2.6,-3.8,-11.5,17,0,186273,2026-12-24-partition-clocks.rst
+103,canterbury_ifr,eco,-91.0,not recorded,-31.8,16,not run,not recorded,2026-12-24-partition-clocks.rst
+104,canterbury_ifr,final,-56.9,-142.5,-3.0,17,0,186280,2026-12-24-partition-clocks.rst
+105,canterbury_ifr,final,-1.6,-2.9,-3.0,17,0,not recorded,2026-12-24-partition-clocks.rst
+106,canterbury_ifr,final,-0.9,-1.2,-3.0,17,0,186284,2026-12-24-partition-clocks.rst
+107,canterbury_ifr,final,-0.9,-1.2,-3.0,17,0,186284,2026-12-24-partition-clocks.rst
