@@ -137,8 +137,9 @@ levels fails, against 629.9 mW recorded) and timed ends (89,080 against
 84,068). The partitions' sign-off runs were repeated on the GDS as it
 stands and passed (``runs/signoff/ifr_bank.txt``, ``ifr_dir.txt``). A
 follow-up run of the top's levels, size, placement, power, routing, slack
-and record checks with ``--record`` had not ended when this record was
-written; ``runs/signoff.csv`` keeps run 100's figures.
+and record checks with ``--record`` passed levels, size, placement, power
+and routing, read slack as the whole run did, and wrote run 107's figures
+to ``runs/signoff.csv`` (power 628.94 mW with the partitions).
 
 Own checks on run 107
 ---------------------

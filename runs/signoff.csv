@@ -1,19 +1,19 @@
 name,figure,value
 canterbury_ifr,bench_flits_per_cycle,2
 canterbury_ifr,bench_latency_cycles,14
-canterbury_ifr,cell_area_um2,13784.2
+canterbury_ifr,cell_area_um2,13591.7
 canterbury_ifr,core_area_um2,91949.2
 canterbury_ifr,die_area_um2,224236
 canterbury_ifr,excepted_endpoints,362
 canterbury_ifr,exceptions,14
-canterbury_ifr,hold_slack_ns,-0.003871
+canterbury_ifr,hold_slack_ns,-0.002992
 canterbury_ifr,max_delays_ns,0.666
 canterbury_ifr,period_ns,0.666
-canterbury_ifr,power_mw,629.941
-canterbury_ifr,setup_slack_ns,0.003769
+canterbury_ifr,power_mw,628.944
+canterbury_ifr,setup_slack_ns,0.000214
 canterbury_ifr,synth_cells,51541
 canterbury_ifr,timed_endpoints,84068
-canterbury_ifr,wire_length_um,1.9534e+06
+canterbury_ifr,wire_length_um,1.93737e+06
 ifr_bank,bench_flits_per_cycle,2
 ifr_bank,bench_latency_cycles,14
 ifr_bank,cell_area_um2,7429.06

@@ -40,10 +40,12 @@ items, its levels check failed, since the partitions' GDS had been written
 again, with new time stamps, after their sign-off runs had judged them, and
 its record check failed on power (the top alone, while levels fails) and on
 the count of timed ends. The partitions' sign-off runs were repeated on the
-GDS as it stands and passed again. A follow-up run of the top's levels,
+GDS as it stands and passed again, and a follow-up run of the top's levels,
 size, placement, power, routing, slack and record checks with `--record`
-had not ended when this was written, so `runs/signoff.csv` still holds run
-100's figures and the top's levels item has no passing run on record.
+passed levels and wrote run 107's figures (power 628.94 mW with the
+partitions) to `runs/signoff.csv`; it does not write the count of timed
+ends, which stays at 84,068 there against the 89,080 that the whole run
+read.
 The partitions' clock pins now aim at the routed mean of the top's
 registers, so that flat timing of both levels reads setup -12.7 ps and hold
 -2.7 ps (run 74, before the 32-entry tracker: -20.7 and -11.4 ps), and the
